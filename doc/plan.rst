@@ -409,13 +409,23 @@ Merge chain
 
 The record streams are merged by a chain of ``saida_merge_node``, one under
 each slice from west to east, so only one stream crosses any point of the
-band. Node 0 registers slice 0's stream. Node ``k`` merges the stream of
-slices 0 to ``k-1`` (input A) with slice ``k``'s (input B), one register stage
-a node:
+band. Node 0 registers slice 0's stream. Node ``k`` (1 to 7) merges the
+stream of slices 0 to ``k-1`` (input A, the head register of node ``k-1``)
+with slice ``k``'s (input B), one register stage a node. Slice ``k``'s
+records first enter a two-entry input buffer in the node, and its horizon a
+register, so input B takes one more register stage and every merge decision
+compares registers only:
 
 * both heads valid: the earlier end time leaves first, A on a tie;
 * only A valid: A leaves when its time is not later than B's horizon;
 * only B valid: B leaves when its time is earlier than A's horizon.
+
+B's head is the head of the input buffer. While the buffer holds a record,
+B's horizon is that record's time, which is valid because the slice presents
+its records in end-time order. Otherwise it is the slice's horizon of the
+previous cycle, which still bounds every record that the slice has not handed
+over. The slice's ``rec_ready`` is the input buffer's ready, which depends on
+the buffer's own state alone.
 
 The node's horizon is the earlier of its inputs' horizons, or its own head's
 time when that is earlier. The chain delivers at most one record a cycle.
@@ -481,7 +491,9 @@ Latency
 A record from slice ``k`` waits at node ``k`` until the horizon of slices 0 to
 ``k-1`` passes its time. That horizon comes through ``k`` node registers, so
 with a timestamp that advances one a cycle the wait ends about as the record
-from slice 0 would arrive. The testbench measures 16 cycles (run
+from slice 0 would arrive. Records of slices 1 to 7 take one more cycle to
+reach their node, through its input buffer, but cross fewer nodes, so the
+path from slice 0 stays the longest. The testbench measures 16 cycles (run
 ``test=latency``).
 
 Timing budgets
@@ -520,9 +532,9 @@ other inputs come from top registers in the band right below the slice:
 clock to output (55 ps), up to 40 um of wire with one buffer (45 ps) and the
 skew between the trees (30 ps) take 130 ps, so the slice is given 250 ps
 outside, which leaves the top a margin of 120 ps. Outputs to those registers
-get 250 ps in the same way. ``rec_ready`` is decided late in the merge node,
-from the slice's own record time against a 48-bit horizon, and reaches the
-slice at about 510 ps, so the slice registers it and allows 600 ps. In
+get 250 ps in the same way. ``rec_ready`` comes from a register of the merge
+node's input buffer, so it arrives early. The slice still registers it and
+keeps the 600 ps allowance that it was closed with. In
 ``shift`` every port has 2.0 ns each way at 5.0 ns.
 
 Floorplan

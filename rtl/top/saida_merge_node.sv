@@ -35,6 +35,7 @@ module saida_merge_node #(
   logic [130:0] head;
   logic [47:0]  head_time;
   logic         head_first;
+  logic [47:0]  b_horizon;
   logic [47:0]  upstream_horizon;
   logic         head_before_a;
 
@@ -49,39 +50,69 @@ module saida_merge_node #(
     assign entry = {3'd0, rec_data};
     assign rec_ready = space;
     assign a_ready = 1'b0;
+    assign b_horizon = rec_horizon;
     assign upstream_horizon = rec_horizon;
     assign head_before_a = 1'b1;
 
   end else begin : g_merge
 
-    logic [47:0] a_time;
-    logic [47:0] b_time;
-    logic        b_first;
-    logic        pick_a;
-    logic        pick_b;
-    logic        a_first;
+    logic         b_valid;
+    logic         b_ready;
+    logic [127:0] b_record;
+    logic [47:0]  slice_horizon;
+    logic [47:0]  a_time;
+    logic [47:0]  b_time;
+    logic         b_first;
+    logic         pick_a;
+    logic         pick_b;
+    logic         a_first;
 
+    // slice input stage
+    saida_record_buffer #(
+      .WIDTH (128)
+    ) u_slice_buffer (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .in_valid  (rec_valid),
+      .in_ready  (rec_ready),
+      .in_data   (rec_data),
+      .out_valid (b_valid),
+      .out_ready (b_ready),
+      .out_data  (b_record)
+    );
+
+    always_ff @(posedge clk) begin
+      slice_horizon <= rec_horizon;
+    end
+
+    // a held record's time bounds the rest of the stream, because the slice
+    // presents its records in end-time order, and the slice's horizon of the
+    // previous cycle still bounds every record that it has not handed over
+    assign b_time = b_record[47:0];
+    assign b_horizon = b_valid ? b_time : slice_horizon;
+
+    // merge decision
     assign a_time = a_record[47:0];
-    assign b_time = rec_data[47:0];
     assign b_first = earlier(b_time, a_time);
 
     // ties go to the lower slice, so B must be strictly earlier than A's horizon
     always_comb begin
-      if (a_valid && rec_valid) begin
+      if (a_valid && b_valid) begin
         pick_a = ~b_first;
         pick_b = b_first;
       end else begin
-        pick_a = a_valid & ~earlier(rec_horizon, a_time);
-        pick_b = rec_valid & earlier(b_time, a_horizon);
+        pick_a = a_valid & ~earlier(slice_horizon, a_time);
+        pick_b = b_valid & earlier(b_time, a_horizon);
       end
     end
 
     assign a_ready = pick_a & space;
-    assign rec_ready = pick_b & space;
+    assign b_ready = pick_b & space;
     assign entry_valid = pick_a | pick_b;
-    assign entry = pick_a ? {a_slice, a_record} : {3'(INDEX), rec_data};
-    assign a_first = earlier(a_horizon, rec_horizon);
-    assign upstream_horizon = a_first ? a_horizon : rec_horizon;
+    assign entry = pick_a ? {a_slice, a_record} : {3'(INDEX), b_record};
+    assign a_first = earlier(a_horizon, b_horizon);
+    assign upstream_horizon = a_first ? a_horizon : b_horizon;
     assign head_before_a = earlier(head_time, a_horizon);
 
   end
@@ -104,8 +135,8 @@ module saida_merge_node #(
   assign out_record = head[127:0];
   assign head_time = head[47:0];
 
-  // node horizon from registers and slice outputs only, one compare deep
-  assign head_first = out_valid & earlier(head_time, rec_horizon) & head_before_a;
+  // node horizon, one compare deep
+  assign head_first = out_valid & earlier(head_time, b_horizon) & head_before_a;
 
   always_ff @(posedge clk) begin
     if (head_first) begin
