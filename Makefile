@@ -254,13 +254,22 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 SCAN_SLICE ?= $(SIGNOFF_OUT)/saida_slice/layout/final.v
 SCAN_TOP ?= $(SIGNOFF_OUT)/saida_mbt/layout/final.v
 SCAN_SHIFT := LIBS='$(call kit_libs,TT,$(LIB_FLAVOURS))' $(PIN) scripts/scan_shift.sh
-.PHONY: check-scan-shift check-scan-shift-slice check-scan-shift-bad
+SCAN_OUT ?= $(BUILD)/scan_shift
+.PHONY: check-scan-shift check-scan-shift-slice check-scan-shift-bad check-scan-shift-top-place check-scan-shift-ungated
 check-scan-shift: check-scan-shift-slice
-	$(SCAN_SHIFT) $(BUILD)/scan_shift/saida_mbt saida_mbt $(SCAN_TOP) $(SCAN_SLICE) -- models/$(MACRO_LIB).sv
+	$(SCAN_SHIFT) $(SCAN_OUT)/saida_mbt saida_mbt $(SCAN_TOP) $(SCAN_SLICE) -- models/$(MACRO_LIB).sv
 check-scan-shift-slice: $(KIT)/kit.done
-	$(SCAN_SHIFT) $(BUILD)/scan_shift/saida_slice saida_slice $(SCAN_SLICE) -- models/$(MACRO_LIB).sv
+	$(SCAN_SHIFT) $(SCAN_OUT)/saida_slice saida_slice $(SCAN_SLICE) -- models/$(MACRO_LIB).sv
 check-scan-shift-bad: $(KIT)/kit.done
-	$(SCAN_SHIFT) $(BUILD)/scan_shift/bad saida_scan_case tests/cases/scan_shift_broken.v
+	$(SCAN_SHIFT) $(SCAN_OUT)/bad saida_scan_case tests/cases/scan_shift_broken.v
+
+# the placed top with the slice's netlist, before the top is routed
+SCAN_TOP_PLACED ?= $(saida_mbt_OUT)/place/saida_mbt.odb
+SCAN_SLICE_NETLIST ?= $(saida_slice_OUT)/eco/saida_slice.v
+check-scan-shift-top-place: $(KIT)/kit.done
+	$(SCAN_SHIFT) $(SCAN_OUT)/saida_mbt_place saida_mbt $(SCAN_TOP_PLACED) $(SCAN_SLICE_NETLIST) -- models/$(MACRO_LIB).sv
+check-scan-shift-ungated: $(KIT)/kit.done
+	SCAN_CHAINS=1 $(SCAN_SHIFT) $(SCAN_OUT)/ungated saida_scan_case_ungated tests/cases/scan_shift_broken.v
 
 # targets that the sign-off command does not measure
 TARGETS_STAGE ?= eco

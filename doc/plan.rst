@@ -65,6 +65,20 @@ the gate is enabled on every cycle, so ``cfg_clk`` runs at the core rate and
 the configuration domain's synchronous resets take effect. Through a reset of
 either domain alone the divider runs on as usual.
 
+There are eight scan chains. Chain ``i`` starts at ``scan_in[i]``, passes
+the top's own scan flip-flops of the chain and then chain ``i`` of slices 0
+to 7 in turn, and leaves at ``scan_out[i]``. Every slice scan input is
+driven by a lockup latch on ``core_clk``, open while the clock is low, so
+that a slice whose clock arrives later than the sender's cannot take the
+next bit. The latch input is the upstream scan output ANDed with
+``scan_en``, so every slice scan input holds at 0 in functional mode. The
+latches and their gates are part of the RTL. The flow replaces the top's
+flip-flops with scan flip-flops after synthesis and stitches the top's
+segment of each chain between ``scan_in[i]`` and the gate ahead of slice 0.
+The flip-flops' scan inputs are timed in functional mode too, with 472 ps
+from the pin (909 - 410 - 27), so each segment starts at the flip-flop
+nearest its ``scan_in`` pin.
+
 Slice pipeline
 --------------
 

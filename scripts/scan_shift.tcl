@@ -165,7 +165,36 @@ proc pin_net {module inst pin} {
   return [root $module [lindex [dict get $pins $pin] 0]]
 }
 
-# scan elements reached from a net through buffers and inverters
+# nets that the held inputs drive through buffers
+proc held_nets {module} {
+  global instances sinks held_cache
+  if {[info exists held_cache($module)]} {
+    return $held_cache($module)
+  }
+  set found [dict create]
+  set queue [lmap port [setting SCAN_HELD "scan_en test_mode"] {root $module $port}]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $found $net]} {
+      continue
+    }
+    dict set found $net 1
+    if {![info exists sinks($module|$net)]} {
+      continue
+    }
+    foreach sink $sinks($module|$net) {
+      lassign $sink inst pin
+      if {[regexp {^(BUF|HB)} [lindex [dict get $instances $module $inst] 0]] && $pin eq "A"} {
+        lappend queue [pin_net $module $inst Y]
+      }
+    }
+  }
+  set held_cache($module) $found
+  return $found
+}
+
+# scan elements reached from a net through buffers, inverters and the AND
+# gates that a held input opens
 proc reach {module net} {
   global instances sinks ports
   set found {}
@@ -193,6 +222,11 @@ proc reach {module net} {
         lappend queue [list [pin_net $module $inst Y] $inversions [expr {$depth + 1}]]
       } elseif {[string match INV* $type] && $pin eq "A"} {
         lappend queue [list [pin_net $module $inst Y] [expr {$inversions + 1}] [expr {$depth + 1}]]
+      } elseif {[string match AND2* $type] && $pin in {A B}} {
+        set other [pin_net $module $inst [expr {$pin eq "A" ? "B" : "A"}]]
+        if {[dict exists [held_nets $module] $other]} {
+          lappend queue [list [pin_net $module $inst Y] $inversions [expr {$depth + 1}]]
+        }
       } elseif {[dict exists $instances $type] && $pin eq "scan_in"} {
         lappend found [list block $inst $inversions $position]
       }

@@ -35,12 +35,12 @@ lib = { slow = "build/saida_slice/views/saida_slice_SS.lib", typical = "build/sa
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops, lockup latches and chains are put in by the flow after synthesis"
+reason = "the flow swaps in scan flip-flops after synthesis and stitches the top's own segment of each chain from scan_in to the lockup latch gate of slice 0; the lockup latches and their gates are in the RTL"
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches on core_clk at each slice's scan input, put in by the flow so that a slice's later clock cannot take the bit that the sender shifts next"
+names = ["scan_lockup*"]
+reason = "lockup latches on core_clk at each slice's scan input, open while the clock is low, so that a slice's later clock cannot take the bit that the sender shifts next; scan_en gates their inputs to 0 in functional mode (Saida-MBT specification, Levels, modes and clocks)"
 
 [[allow]]
 what = "constant_output"

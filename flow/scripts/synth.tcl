@@ -33,9 +33,9 @@ synth -top $design -run fine: -noabc
 chformal -remove
 opt -purge
 
-# registers keep their rtl names for the equivalence checks
+# registers and latches keep their rtl names for the equivalence checks
 splitnets
-yosys rename -wire t:*DFF*
+yosys rename -wire t:*DFF* t:*DLATCH*
 
 dfflibmap {*}$liberty {*}$dont_use
 opt

@@ -69,6 +69,7 @@ module saida_mbt (
   logic [7:0][127:0]  rec_data;
   logic [7:0][47:0]   rec_horizon;
   logic [8:0][7:0]    scan_link;
+  logic [7:0][7:0]    scan_lockup;
 
   logic [7:0]         node_valid;
   logic [8:0]         node_ready;
@@ -155,7 +156,7 @@ module saida_mbt (
     .rec_horizon   (rec_horizon[0]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_link[0]),
+    .scan_in       (scan_lockup[0]),
     .scan_out      (scan_link[1])
   );
 
@@ -182,7 +183,7 @@ module saida_mbt (
     .rec_horizon   (rec_horizon[1]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_link[1]),
+    .scan_in       (scan_lockup[1]),
     .scan_out      (scan_link[2])
   );
 
@@ -209,7 +210,7 @@ module saida_mbt (
     .rec_horizon   (rec_horizon[2]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_link[2]),
+    .scan_in       (scan_lockup[2]),
     .scan_out      (scan_link[3])
   );
 
@@ -236,7 +237,7 @@ module saida_mbt (
     .rec_horizon   (rec_horizon[3]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_link[3]),
+    .scan_in       (scan_lockup[3]),
     .scan_out      (scan_link[4])
   );
 
@@ -263,7 +264,7 @@ module saida_mbt (
     .rec_horizon   (rec_horizon[4]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_link[4]),
+    .scan_in       (scan_lockup[4]),
     .scan_out      (scan_link[5])
   );
 
@@ -290,7 +291,7 @@ module saida_mbt (
     .rec_horizon   (rec_horizon[5]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_link[5]),
+    .scan_in       (scan_lockup[5]),
     .scan_out      (scan_link[6])
   );
 
@@ -317,7 +318,7 @@ module saida_mbt (
     .rec_horizon   (rec_horizon[6]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_link[6]),
+    .scan_in       (scan_lockup[6]),
     .scan_out      (scan_link[7])
   );
 
@@ -344,12 +345,25 @@ module saida_mbt (
     .rec_horizon   (rec_horizon[7]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_link[7]),
+    .scan_in       (scan_lockup[7]),
     .scan_out      (scan_link[8])
   );
 
   assign scan_link[0] = scan_in;
   assign scan_out = scan_link[8];
+
+  // scan lockup latches
+  // A latch on core_clk, open while the clock is low, holds each slice's scan
+  // inputs through the high phase, so that a slice whose clock arrives late
+  // cannot take the bit that the sender shifts next. scan_en gates the latch
+  // inputs to keep the chains out of the slices in functional mode.
+  for (genvar k = 0; k < 8; k++) begin : g_lockup
+    always_latch begin
+      if (!core_clk) begin
+        scan_lockup[k] <= scan_link[k] & {8{scan_en}};
+      end
+    end
+  end
 
   // band stages and merge chain, one of each under every slice
   for (genvar k = 0; k < 8; k++) begin : g_band

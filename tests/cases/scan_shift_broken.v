@@ -52,6 +52,14 @@ module saida_scan_case (core_clk, scan_en, test_mode, scan_in, scan_out);
  wire chain5_q;
  wire chain6_q;
  wire chain7_q;
+ wire chain0_gated;
+ wire chain1_gated;
+ wire chain2_gated;
+ wire chain3_gated;
+ wire chain4_gated;
+ wire chain5_gated;
+ wire chain6_gated;
+ wire chain7_gated;
  wire chain0_locked;
  wire chain1_locked;
  wire chain2_locked;
@@ -71,21 +79,49 @@ module saida_scan_case (core_clk, scan_en, test_mode, scan_in, scan_out);
 
  TIELOx1_ASAP7_75t_L tie (.L(low));
  SDFHx1_ASAP7_75t_L chain0_top (.CLK(core_clk), .D(low), .QN(chain0_q), .SE(scan_en), .SI(scan_in[0]));
- DLLx1_ASAP7_75t_L chain0_lockup (.CLK(core_clk), .D(chain0_q), .Q(chain0_locked));
+ AND2x2_ASAP7_75t_L chain0_gate (.A(chain0_q), .B(scan_en), .Y(chain0_gated));
+ DLLx1_ASAP7_75t_L chain0_lockup (.CLK(core_clk), .D(chain0_gated), .Q(chain0_locked));
  SDFHx1_ASAP7_75t_L chain1_top (.CLK(core_clk), .D(low), .QN(chain1_q), .SE(scan_en), .SI(scan_in[1]));
- DLLx1_ASAP7_75t_L chain1_lockup (.CLK(core_clk), .D(chain1_q), .Q(chain1_locked));
+ AND2x2_ASAP7_75t_L chain1_gate (.A(chain1_q), .B(scan_en), .Y(chain1_gated));
+ DLLx1_ASAP7_75t_L chain1_lockup (.CLK(core_clk), .D(chain1_gated), .Q(chain1_locked));
  SDFHx1_ASAP7_75t_L chain2_top (.CLK(core_clk), .D(low), .QN(chain2_q), .SE(scan_en), .SI(scan_in[2]));
- DLLx1_ASAP7_75t_L chain2_lockup (.CLK(core_clk), .D(chain2_q), .Q(chain2_locked));
+ AND2x2_ASAP7_75t_L chain2_gate (.A(chain2_q), .B(scan_en), .Y(chain2_gated));
+ DLLx1_ASAP7_75t_L chain2_lockup (.CLK(core_clk), .D(chain2_gated), .Q(chain2_locked));
  SDFHx1_ASAP7_75t_L chain3_top (.CLK(core_clk), .D(low), .QN(chain3_q), .SE(scan_en), .SI(scan_in[3]));
- DLLx1_ASAP7_75t_L chain3_lockup (.CLK(core_clk), .D(chain3_q), .Q(chain3_locked));
+ AND2x2_ASAP7_75t_L chain3_gate (.A(chain3_q), .B(scan_en), .Y(chain3_gated));
+ DLLx1_ASAP7_75t_L chain3_lockup (.CLK(core_clk), .D(chain3_gated), .Q(chain3_locked));
  SDFHx1_ASAP7_75t_L chain4_top (.CLK(core_clk), .D(low), .QN(chain4_q), .SE(scan_en), .SI(scan_in[4]));
- DLLx1_ASAP7_75t_L chain4_lockup (.CLK(core_clk), .D(chain4_q), .Q(chain4_locked));
+ AND2x2_ASAP7_75t_L chain4_gate (.A(chain4_q), .B(scan_en), .Y(chain4_gated));
+ DLLx1_ASAP7_75t_L chain4_lockup (.CLK(core_clk), .D(chain4_gated), .Q(chain4_locked));
  SDFHx1_ASAP7_75t_L chain5_top (.CLK(core_clk), .D(low), .QN(chain5_q), .SE(scan_en), .SI(scan_in[5]));
- DLLx1_ASAP7_75t_L chain5_lockup (.CLK(core_clk), .D(chain5_q), .Q(chain5_locked));
+ AND2x2_ASAP7_75t_L chain5_gate (.A(chain5_q), .B(scan_en), .Y(chain5_gated));
+ DLLx1_ASAP7_75t_L chain5_lockup (.CLK(core_clk), .D(chain5_gated), .Q(chain5_locked));
  SDFHx1_ASAP7_75t_L chain6_top (.CLK(core_clk), .D(low), .QN(chain6_q), .SE(scan_en), .SI(scan_in[6]));
- DLLx1_ASAP7_75t_L chain6_lockup (.CLK(core_clk), .D(chain6_q), .Q(chain6_locked));
+ AND2x2_ASAP7_75t_L chain6_gate (.A(chain6_q), .B(scan_en), .Y(chain6_gated));
+ DLLx1_ASAP7_75t_L chain6_lockup (.CLK(core_clk), .D(chain6_gated), .Q(chain6_locked));
  SDFHx1_ASAP7_75t_L chain7_top (.CLK(core_clk), .D(low), .QN(chain7_q), .SE(scan_en), .SI(scan_in[7]));
- DLLx1_ASAP7_75t_L chain7_lockup (.CLK(core_clk), .D(chain7_q), .Q(chain7_locked));
+ AND2x2_ASAP7_75t_L chain7_gate (.A(chain7_q), .B(scan_en), .Y(chain7_gated));
+ DLLx1_ASAP7_75t_L chain7_lockup (.CLK(core_clk), .D(chain7_gated), .Q(chain7_locked));
  saida_scan_case_part u_part0 (.core_clk(core_clk), .scan_en(scan_en), .scan_in({chain7_locked, chain6_locked, chain5_locked, chain4_locked, chain3_locked, chain2_locked, chain1_locked, chain0_locked}), .scan_out({chain7_middle, chain6_middle, chain5_middle, chain4_middle, chain3_middle, chain2_middle, chain1_middle, chain0_middle}));
  saida_scan_case_part u_part1 (.core_clk(core_clk), .scan_en(scan_en), .scan_in({chain7_middle, chain6_middle, chain5_middle, chain4_middle, chain3_middle, chain2_middle, chain1_middle, chain0_middle}), .scan_out(scan_out));
+endmodule
+
+module saida_scan_case_ungated (core_clk, scan_en, test_mode, scan_in, scan_out);
+ input core_clk;
+ input scan_en;
+ input test_mode;
+ input [7:0] scan_in;
+ output [7:0] scan_out;
+
+ wire low;
+ wire chain0_q;
+ wire chain0_gated;
+ wire chain0_locked;
+
+ TIELOx1_ASAP7_75t_L tie (.L(low));
+ SDFHx1_ASAP7_75t_L chain0_top (.CLK(core_clk), .D(low), .QN(chain0_q), .SE(scan_en), .SI(scan_in[0]));
+ // the lockup latch gate takes a tie instead of scan_en
+ AND2x2_ASAP7_75t_L chain0_gate (.A(chain0_q), .B(low), .Y(chain0_gated));
+ DLLx1_ASAP7_75t_L chain0_lockup (.CLK(core_clk), .D(chain0_gated), .Q(chain0_locked));
+ SDFHx1_ASAP7_75t_L chain0_slice (.CLK(core_clk), .D(low), .QN(scan_out[0]), .SE(scan_en), .SI(chain0_locked));
 endmodule
