@@ -43,6 +43,8 @@ saida_slice_MACRO_CLOCK_LEAD := 50
 # the clock tree stage's estimate, and global route repairs nothing
 saida_slice_SETUP_MARGIN := 40
 saida_slice_HOLD_MARGIN := 8
+# slew and capacitance margin of the repair after the tree, in percent
+saida_slice_SLEW_MARGIN := 20
 saida_slice_HOLD_CELLS := HB*xp67_ASAP7_75t_L
 
 # routing

@@ -78,6 +78,56 @@ proc hang_tap {tap net} {
   $tap setPlacementStatus PLACED
 }
 
+# A macro clock driver draws about 50 times the current of a logic cell. At
+# the end of a row beside the macro's keep-out, 4 um of rail from the
+# nearest M5 strap, the slice's worst static drop was 0.71% on VDD and 0.82%
+# on VSS at these drivers (slice-7). Each driver now stands on the nearest
+# VDD and VSS strap pair of the core grid on the logic side of its macro.
+# Returns the driver's x: edge is the macro side's limit, side -1 to the left
+# of it, 1 to the right.
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend straps [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+proc strap_x {edge row_y side} {
+  global straps driver_master row_height
+  set width [$driver_master getWidth]
+  set site [[$driver_master getSite] getWidth]
+  set best ""
+  foreach vdd $straps {
+    lassign $vdd net x0 y0 x1 y1
+    if {$net ne "VDD" || $y0 > $row_y || $y1 < $row_y + $row_height} {
+      continue
+    }
+    # its VSS partner beside it, on either side
+    foreach vss $straps {
+      lassign $vss other v0 w0 v1 w1
+      if {$other ne "VSS" || $w0 > $row_y || $w1 < $row_y + $row_height ||
+          ($v0 - $x1 > 200 || $x0 - $v1 > 200) || ($v0 < $x1 && $x0 < $v1)} {
+        continue
+      }
+      set centre [expr {([tcl::mathfunc::min $x0 $v0] + [tcl::mathfunc::max $x1 $v1]) / 2}]
+      set x [expr {($centre - $width / 2) / $site * $site}]
+      if {($side < 0 && $x + $width <= $edge) || ($side > 0 && $x >= $edge)} {
+        set distance [expr {abs($x - $edge)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $x]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no M5 strap pair spans row $row_y on side $side of $edge"
+  }
+  return [lindex $best 1]
+}
+
 sta::worst_slack_cmd max
 set hung {}
 foreach inst $macros {
@@ -128,13 +178,20 @@ foreach inst $macros {
   foreach pin {rclk wclk} {
     [$inst findITerm $pin] connect $clock_net
   }
+  set row_y [expr {$pin_y / $row_height * $row_height}]
   if {[$inst getOrient] eq "MY"} {
-    set x [expr {[[$inst getBBox] xMax] + $halo}]
+    set x [strap_x [expr {[[$inst getBBox] xMax] + $halo}] $row_y 1]
   } else {
-    set x [expr {[[$inst getBBox] xMin] - $halo - [$driver_master getWidth]}]
+    set x [strap_x [expr {[[$inst getBBox] xMin] - $halo}] $row_y -1]
   }
-  $driver setLocation $x [expr {$pin_y / $row_height * $row_height}]
-  $driver setPlacementStatus PLACED
+  $driver setLocation $x $row_y
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $row_y} {
+      $driver setOrient [$row getOrient]
+    }
+  }
+  # held there: legalization moves the cells around it instead
+  $driver setPlacementStatus FIRM
 
   set tap [odb::dbInst_create $block $tap_master macro_clock_tap_$index]
   set tap_net [odb::dbNet_create $block macro_clock_tap_$index]
@@ -189,6 +246,11 @@ check_constraints
 estimate_parasitics -placement
 set before [report_corners "cts before repair"]
 puts $before
+
+# Slew and capacitance with a margin: after routing, 19 to 23 pins of one
+# net of fanout 60 read up to 363 ps against the 320 ps limit (slice-7),
+# where the placement estimate had passed them.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 
 # setup repair at the slow corner, then hold repair at both
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
