@@ -114,6 +114,8 @@ saida_mbt_DATA_MAX_WIRE := 200
 saida_mbt_CLOCK_DELAY_BUFFER := BUFx4f_ASAP7_75t_L
 saida_mbt_CLOCK_DELAY_STEP := 18
 saida_mbt_SETUP_MARGIN := 5
+# slew and capacitance margin of the repairs after the tree, in percent
+saida_mbt_SLEW_MARGIN := 20
 saida_mbt_HOLD_MARGIN := 8
 saida_mbt_HOLD_CELLS := HB*xp67_ASAP7_75t_L
 saida_mbt_SETUP_ITERATIONS := 1500
@@ -131,7 +133,7 @@ saida_mbt_BACKEND_ENV := $(saida_mbt_ENV) LIBS= \
   SIGNAL_LAYERS=$(saida_mbt_SIGNAL_LAYERS) CLOCK_LAYERS=$(saida_mbt_CLOCK_LAYERS) \
   CTS_BUFFERS='$(saida_mbt_CTS_BUFFERS)' CTS_ROOT_BUFFER=$(saida_mbt_CTS_ROOT_BUFFER) \
   CLOCK_MAX_WIRE=$(saida_mbt_CLOCK_MAX_WIRE) DATA_MAX_WIRE=$(saida_mbt_DATA_MAX_WIRE) CLOCK_DELAY_BUFFER=$(saida_mbt_CLOCK_DELAY_BUFFER) \
-  CLOCK_DELAY_STEP=$(saida_mbt_CLOCK_DELAY_STEP) SLICE_VIEWS_FROM=$(VIEWS_FROM) SETUP_MARGIN=$(saida_mbt_SETUP_MARGIN) \
+  CLOCK_DELAY_STEP=$(saida_mbt_CLOCK_DELAY_STEP) SLICE_VIEWS_FROM=$(VIEWS_FROM) SETUP_MARGIN=$(saida_mbt_SETUP_MARGIN) SLEW_MARGIN=$(saida_mbt_SLEW_MARGIN) \
   HOLD_MARGIN=$(saida_mbt_HOLD_MARGIN) HOLD_CELLS='$(saida_mbt_HOLD_CELLS)' \
   SETUP_ITERATIONS=$(saida_mbt_SETUP_ITERATIONS) HOLD_BUFFER_PERCENT=$(saida_mbt_HOLD_BUFFER_PERCENT) \
   ROUTE_ADJUSTMENT=$(saida_mbt_ROUTE_ADJUSTMENT) DECAP_CELLS='$(saida_mbt_DECAP_CELLS)' \

@@ -76,7 +76,7 @@ puts "divider clock gate: $removed delay buffers removed"
 
 proc place_near {inst x y} {
   set row_height [[[$inst getMaster] getSite] getHeight]
-  $inst setLocation [expr {round($x)}] [expr {$y / $row_height * $row_height}]
+  $inst setLocation [expr {round($x)}] [expr {round($y) / $row_height * $row_height}]
   $inst setPlacementStatus PLACED
 }
 
@@ -99,6 +99,34 @@ proc insert_ahead {loads master name x y} {
   return $buffer
 }
 
+# Repeaters from a driver at (x0, y0) to loads at (x1, y1), one every
+# CLOCK_MAX_WIRE, along y0 first and then along x1, so that none lands on a
+# slice. Placed evenly, so that mirrored runs of the slice branch get the
+# same delay; repair_clock_nets, which did this in top-5, also cut nets of
+# the register tree that the tree builder had balanced and left its
+# registers 200 ps apart.
+set repeater_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set repeater_count 0
+proc repeat_run {loads x0 y0 x1 y1} {
+  global repeater_master repeater_count
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set rise [expr {abs($y0 - $y1)}]
+  set length [expr {abs($x1 - $x0) + $rise}]
+  set count [expr {int(floor($length / double($dbu) / $::env(CLOCK_MAX_WIRE)))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set distance [expr {$length * double($index) / ($count + 1)}]
+    if {$distance <= $rise} {
+      set x $x1
+      set y [expr {$y1 + ($y0 > $y1 ? $distance : -$distance)}]
+    } else {
+      set x [expr {$x1 + ($x0 > $x1 ? 1 : -1) * ($distance - $rise)}]
+      set y $y0
+    }
+    set buffer [insert_ahead $loads $repeater_master clock_repeater_[incr repeater_count] $x $y]
+    set loads [list [$buffer findITerm A]]
+  }
+}
+
 # slice branch
 # The slices' clock pins sit in a row at the middle of their north edges, in
 # pairs about the clock pin. A binary tree of buffers in the north strip,
@@ -110,7 +138,7 @@ set strip_y [expr {[lindex [[lindex $slice_pins 0] getAvgXY] 2] + 3 * [[$branch_
 set branch_count 0
 set slice_drivers {}
 
-proc build_branch {net pins} {
+proc build_branch {net pins parent_x parent_y} {
   global branch_master strip_y branch_count slice_drivers
   set xs [lmap pin $pins {lindex [$pin getAvgXY] 1}]
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
@@ -122,18 +150,20 @@ proc build_branch {net pins} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
   place_near $buffer [expr {$x - [$branch_master getWidth] / 2}] $strip_y
+  repeat_run [list [$buffer findITerm A]] $parent_x $parent_y $x $strip_y
   if {[llength $pins] == 1} {
     [lindex $pins 0] connect $output
     lappend slice_drivers $buffer
     return
   }
   set half [expr {[llength $pins] / 2}]
-  build_branch $output [lrange $pins 0 [expr {$half - 1}]]
-  build_branch $output [lrange $pins $half end]
+  build_branch $output [lrange $pins 0 [expr {$half - 1}]] $x $strip_y
+  build_branch $output [lrange $pins $half end] $x $strip_y
 }
 
-build_branch $clock_net $slice_pins
-repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE)
+set port_box [[$block findBTerm core_clk] getBBox]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+build_branch $clock_net $slice_pins $root_x $strip_y
 
 # balance
 # A slice's registers see its pin's arrival plus the slice's own insertion
@@ -187,8 +217,7 @@ proc slice_offsets {corner} {
 set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
 set step $::env(CLOCK_DELAY_STEP)
 set delay_count 0
-set port_box [[$block findBTerm core_clk] getBBox]
-set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+
 # cfg_clk: its registers sit behind the divider's gate and a tree of their
 # own, so with the gate on a leaf of the register tree they come late (about
 # 80 ps in top-3). A tap buffer beside the clock pin's buffer feeds the gate
@@ -210,8 +239,9 @@ $divider_clock disconnect
 $divider_clock connect $cfg_tap_net
 [$cfg_tap findITerm A] connect $clock_net
 place_near $cfg_tap $root_x $strip_y
-# the tap's wire runs most of the band's length to the gate
-repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE)
+lassign [$divider getLocation] divider_x divider_y
+repeat_run [list $divider_clock] $root_x $strip_y $divider_x $divider_y
+puts "clock repeaters on the slice branch and cfg_clk's tap: $repeater_count"
 set cfg_late [cfg_late]
 puts [format "balance: cfg_clk registers %.1f ps after core_clk's with the gate at the clock pin" $cfg_late]
 
@@ -258,17 +288,38 @@ estimate_parasitics -placement
 set before [report_corners "cts before repair"]
 puts $before
 
+# Setup repair swapped 14 of the tree's buffers to SLVT in a trial on
+# top-5's placement and moved the registers' mean arrival 26 ps away from
+# the slices' balance. The tree's cells are held.
+set held 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm GCLK]
+  }
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "clock tree cells held: $held"
+
 # long nets first: the scan input of each chain's first flip-flop ran about
 # 1 mm unbuffered from the west pins to the register block in the east, and
 # setup repair left it 285 ps short
-repair_design -max_wire_length $::env(DATA_MAX_WIRE)
+repair_design -max_wire_length $::env(DATA_MAX_WIRE) -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 
 # setup repair at the slow corner
 # Hold is repaired in a session of its own with the fast corner alone: with
 # both corners in one session, cfg_clk's latency up to its divider mixes
 # them, and repair chased hold misses of 350 to 600 ps on cfg_clk's paths
 # that sign-off, one corner at a time, does not see (top-3).
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_iterations $::env(SETUP_ITERATIONS)
+# Buffer removal took 97 buffers out in top-5 and left the timestamp
+# registers' inputs at up to 561 ps of slew, so it is skipped, and the slew
+# and capacitance repair runs again behind the setup repair.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_iterations $::env(SETUP_ITERATIONS) \
+  -skip_buffer_removal
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 global_connect
 detailed_placement
 optimize_mirroring
@@ -285,7 +336,8 @@ set timing $reports/cts_timing.rpt
 set output [open $timing w]
 puts $output $before
 puts $output [report_corners "cts"]
-puts $output "clock delay buffers: $delay_count"
+puts $output "clock delay buffers: $delay_count, clock repeaters: $repeater_count"
+puts $output [report_register_clocks core_clk]
 foreach corner {slow} {
   set offsets [slice_offsets $corner]
   puts $output [format "%s corner: top registers' mean arrival %.1f ps, slice insertion %.1f ps" \
