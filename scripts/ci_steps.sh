@@ -59,6 +59,7 @@ step "floorplan targets" make check-floorplan
 step "floorplan check fails on bad settings" expect_fail make check-floorplan-bad
 step "scan shift through every slice chain" make check-scan-shift-slice SCAN_SLICE=build/saida_slice/place/saida_slice_gpl.odb
 step "scan shift check fails on a broken chain" expect_fail make check-scan-shift-bad
+step "scan shift check fails on an ungated lockup latch" expect_fail make check-scan-shift-ungated
 step "reset four-state simulation" make xcheck
 step "reset check fails on an unreset valid" expect_fail make xcheck-bad
 
