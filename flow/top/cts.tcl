@@ -99,6 +99,119 @@ proc insert_ahead {loads master name x y} {
   return $buffer
 }
 
+# register groups
+# The builder left core_clk's registers 163 ps apart at the slow corner
+# (top-6's first clock tree), whole gated branches early or late by a few
+# buffers, and hold repair then took 7,320 cells, most of them on the slice
+# outputs into the merge nodes' late input buffers. The registers behind one
+# clock gate, or else behind one leaf buffer, form a group. A group that
+# comes late against the registers' mean by most of a delay step moves its
+# gate or leaf one net up the tree, and is moved back where that leaves it
+# further off; an early group gets delay buffers ahead of its gate or leaf.
+proc group_head {inst} {
+  set leaf ""
+  set net [[$inst findITerm CLK] getNet]
+  for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return [$cell findITerm CLK]
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    if {$level == 0} {
+      set leaf $input
+    }
+    set net [$input getNet]
+  }
+  return $leaf
+}
+
+proc register_groups {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set groups {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals core_clk]} {
+      continue
+    }
+    set head [group_head $inst]
+    if {$head ne ""} {
+      dict lappend groups $head [sta::time_sta_ui [dict get $arrivals core_clk slow]]
+    }
+  }
+  set offsets {}
+  set mean [mean_clock_arrival core_clk slow]
+  dict for {head times} $groups {
+    dict set offsets $head [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+  }
+  return $offsets
+}
+
+proc spread {offsets} {
+  set values [dict values $offsets]
+  if {![llength $values]} {
+    error "no register groups on core_clk"
+  }
+  return [format "%.1f to %+.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+set level_step $::env(CLOCK_DELAY_STEP)
+set level_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+set level_count 0
+set offsets [register_groups]
+puts "register groups: [dict size $offsets], [spread $offsets] against the mean"
+for {set round 0} {$round < 3} {incr round} {
+  set climbed {}
+  dict for {head offset} $offsets {
+    if {$offset < 0.75 * $level_step} {
+      continue
+    }
+    set net [$head getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      continue
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    $head disconnect
+    $head connect $upper
+    dict set climbed $head [list $net $offset]
+  }
+  set offsets [register_groups]
+  set back 0
+  dict for {head entry} $climbed {
+    lassign $entry net before
+    if {[dict exists $offsets $head] && abs([dict get $offsets $head]) > abs($before)} {
+      $head disconnect
+      $head connect $net
+      incr back
+    }
+  }
+  if {$back} {
+    set offsets [register_groups]
+  }
+  puts "leveling round $round: [dict size $climbed] groups moved up, $back moved back, [spread $offsets]"
+}
+dict for {head offset} $offsets {
+  lassign [[$head getInst] getLocation] x y
+  for {set count 0} {$count < round(-$offset / $level_step - 0.25)} {incr count} {
+    insert_ahead [list $head] $level_master clock_level_[incr level_count] $x $y
+  }
+}
+set offsets [register_groups]
+puts "register groups after $level_count delay buffers: [spread $offsets]"
+
 # Repeaters from a driver at (x0, y0) to loads at (x1, y1), one every
 # CLOCK_MAX_WIRE, along y0 first and then along x1, so that none lands on a
 # slice. Placed evenly, so that mirrored runs of the slice branch get the
