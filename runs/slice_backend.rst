@@ -170,3 +170,70 @@ burst-storm activity), drc, lvs, corners, parasitics, slack (setup +23.8 ps,
 hold +0.1 ps), clocks, sdc, constrained, exceptions and goals. Not
 applicable: frozen, antenna (the kit has no antenna rules), rebuilt,
 levels and faults. Both open items are in ``signoff/pending``.
+
+Clock drivers on the straps (slice-8)
+=====================================
+
+slice-7's static drop was worst at the register files' clock drivers
+(``macro_clock_driver_*``, BUFx12f, about 27 uW each against well under
+1 uW for a logic cell). Each stood at the end of a row beside its macro's
+keep-out, where the rails reach the nearest M5 strap only 4 um away, so the
+driver's current crossed 4 um of M1 and M2 rail:
+
+.. code-block:: text
+
+   macro_clock_driver_9,VDD,M1,49.5180,26.1900,0.625516
+   macro_clock_driver_3,VDD,M1,11.5020,26.1900,0.626440
+
+The clock tree stage now puts each driver on the nearest VDD and VSS M5 strap
+pair on the logic side of its macro, in the row's orientation, and holds it
+there (FIRM) while the cells around it are legalized. The first attempt set
+the orientation after the location, which left the drivers of MX rows half
+a row low and off both rails; the stage's supply check stopped it
+(PSM-0069). The same stage now runs ``repair_design`` with a 20% slew and
+capacitance margin after the tree. slice-8 was built from slice-7's placement
+with commit ``85c45b8`` onwards (clock tree, global route, detailed route on
+eight threads, swaps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-7
+     - slice-8
+   * - clock tree stage, setup / hold SS / hold FF (ps)
+     -
+     - +40.0 / +21.1 / +7.2, 710 hold buffers
+   * - global route, setup SS / hold FF (ps)
+     -
+     - -9.4 / +1.0, no overflow
+   * - routed and extracted, setup SS / hold FF (ps)
+     - -9.9 / -1.7
+     - -26.8 / -1.9, 0 DRC violations
+   * - after the swaps (flow, ps)
+     - +23.8 / +0.1
+     - +31.3 / +1.9 (48 cells LVT to SLVT, 5 LVT to RVT)
+   * - static drop VDD / VSS (sign-off)
+     - 0.71% / 0.82%
+     - 0.40% / 0.41%
+   * - pins over the 320 ps slew limit (sign-off, FF)
+     - 23, up to 363 ps
+     - 25, up to 366 ps
+   * - cells, utilization
+     - 34,023, 53.4%
+     - 34,025, 53.4%
+
+The abstract LEF that slice-8's views give is byte for byte slice-7's, so a
+top built on slice-7's views meets slice-8's layout unchanged.
+
+Sign-off of slice-8
+-------------------
+
+``signoff run signoff/saida_slice.toml --record`` on slice-8's database, 24
+minutes on six jobs (``runs/reports/slice-8_signoff.txt``): SIGNOFF FAIL with
+26 checks passed. ir failed only because its pending row no longer fails
+(the row is removed), and electrical stays open on the same net of fanout
+60 (20 pins at SS up to 339 ps, 25 at FF up to 366 ps): the repair with a
+margin after the tree passed it on the placement estimate. Setup +31.3 ps,
+hold +2.8 ps, power 28.7 mW, drc and lvs pass. The run wrote the slice's
+row of ``runs/signoff.csv``.
