@@ -184,12 +184,12 @@ foreach inst $macros {
   } else {
     set x [strap_x [expr {[[$inst getBBox] xMin] - $halo}] $row_y -1]
   }
-  $driver setLocation $x $row_y
   foreach row [$block getRows] {
     if {[lindex [$row getOrigin] 1] == $row_y} {
       $driver setOrient [$row getOrient]
     }
   }
+  $driver setLocation $x $row_y
   # held there: legalization moves the cells around it instead
   $driver setPlacementStatus FIRM
 
