@@ -164,13 +164,27 @@ $$($(1)_OUT)/final/$(1).def $$($(1)_OUT)/final/$(1).spef $$($(1)_OUT)/final/$(1)
 
 # ECO on the routed database with its extracted parasitics; its database is
 # the level's last
+# ECO_FROM names the stage that it starts from: final, or swap, the
+# threshold-voltage swaps of flow/scripts/eco_swap.tcl on the routed database
 $(1)_ECO_SCRIPT ?= flow/scripts/eco.tcl
+$(1)_ECO_FROM ?= final
+$(1)_ECO_REPAIR ?= design setup hold
+$(1)_ECO_HALO ?= 2.0
+$(1)_ECO_ENV = $$($(1)_BACKEND_ENV) ECO_FROM=$$($(1)_ECO_FROM) ECO_TO=eco ECO_REPAIR='$$($(1)_ECO_REPAIR)' \
+  ECO_HALO=$$($(1)_ECO_HALO)
 $$($(1)_OUT)/eco/inputs.sha: FORCE
 	$$(call stamp,$$($(1)_ECO_SCRIPT) flow/scripts/open.tcl flow/scripts/checks.tcl flow/scripts/corners.tcl \
-	  flow/scripts/reports.tcl flow/scripts/hold.tcl $($(1)_SDC),$$($(1)_BACKEND_ENV))
+	  flow/scripts/reports.tcl flow/scripts/hold.tcl $($(1)_SDC),$$($(1)_ECO_ENV))
 
-$$($(1)_OUT)/eco/$(1).odb: $$($(1)_OUT)/eco/inputs.sha $$($(1)_OUT)/final/$(1).odb
-	env $$($(1)_BACKEND_ENV) $(OPENROAD) $$($(1)_OUT)/logs/eco.log $$($(1)_ECO_SCRIPT)
+$$($(1)_OUT)/eco/$(1).odb: $$($(1)_OUT)/eco/inputs.sha $$($(1)_OUT)/$$($(1)_ECO_FROM)/$(1).odb
+	env $$($(1)_ECO_ENV) $(OPENROAD) $$($(1)_OUT)/logs/eco.log $$($(1)_ECO_SCRIPT)
+
+$$($(1)_OUT)/swap/inputs.sha: FORCE
+	$$(call stamp,flow/scripts/eco_swap.tcl flow/scripts/open.tcl flow/scripts/corners.tcl flow/scripts/reports.tcl \
+	  $($(1)_SDC),$$($(1)_BACKEND_ENV))
+
+$$($(1)_OUT)/swap/$(1).odb: $$($(1)_OUT)/swap/inputs.sha $$($(1)_OUT)/final/$(1).odb
+	env $$($(1)_BACKEND_ENV) ECO_FROM=final ECO_TO=swap $(OPENROAD) $$($(1)_OUT)/logs/swap.log flow/scripts/eco_swap.tcl
 
 $$($(1)_OUT)/eco/$(1).def $$($(1)_OUT)/eco/$(1).spef $$($(1)_OUT)/eco/$(1).v: $$($(1)_OUT)/eco/$(1).odb
 

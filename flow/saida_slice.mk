@@ -55,5 +55,9 @@ saida_slice_FILL_CELLS := $(foreach flavour,L SL R,FILLER_ASAP7_75t_$(flavour) F
 # ECO: threshold-voltage swaps alone on the routed slice. The ECO that
 # resizes and buffers (flow/scripts/eco.tcl) stopped twice on DRT-1231, a pin
 # without an access point beside the changed cells, after more than an hour
-# of rerouting each time (slice-7).
+# of rerouting each time (slice-7). Run from the swapped database with slew
+# repair alone (ECO_FROM=swap ECO_REPAIR=design), it split the one net of
+# fanout 60 over the slew limit and stopped on DRT-1231 again, on a scan
+# enable pin, with the nets of the cells within 2 um and then 5 um of the new
+# buffer rewired (slice-9 attempts).
 saida_slice_ECO_SCRIPT := flow/scripts/eco_swap.tcl

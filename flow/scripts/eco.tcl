@@ -71,8 +71,76 @@ foreach corner $corners {
 set before [report_corners "$stage before repair"]
 puts $before
 
+# A net that repair_design leaves over the slew limit, which it did with
+# the slice's one net of fanout 60 after routing (slice-8), is split: the
+# half of its loads further from the driver move to a copy of the driver
+# placed among them.
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin]} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $nets $net] < 0} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc split_net {net} {
+  set block [ord::get_db_block]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 4 || [[$driver getInst] findITerm A] eq "NULL"} {
+    return 0
+  }
+  set source [$driver getInst]
+  lassign [$source getLocation] x0 y0
+  set ranked [lsort -integer -index 0 [lmap iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm
+  }]]
+  set far [lmap entry [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $entry 1}]
+  set name "[$net getName]_split"
+  set copy [odb::dbInst_create $block [$source getMaster] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$copy findITerm A] connect [[$source findITerm A] getNet]
+  [$copy findITerm Y] connect $output
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  return 1
+}
+
 if {"design" in $repairs} {
   repair_design
+  set split 0
+  foreach net [slew_violators] {
+    incr split [split_net $net]
+  }
+  puts "eco: $split nets over the slew limit split"
 }
 if {"setup" in $repairs} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
