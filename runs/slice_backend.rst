@@ -237,3 +237,25 @@ minutes on six jobs (``runs/reports/slice-8_signoff.txt``): SIGNOFF FAIL with
 margin after the tree passed it on the placement estimate. Setup +31.3 ps,
 hold +2.8 ps, power 28.7 mW, drc and lvs pass. The run wrote the slice's
 row of ``runs/signoff.csv``.
+
+Slew ECO attempts (slice-9)
+===========================
+
+The ECO stage was run on slice-8's swapped database with slew repair alone.
+``repair_design`` found the one violation and left it, so the stage now
+splits a net that stays over the limit: the half of its loads further from
+the driver move to a copy of the driver placed among them. For net3965 that
+added one BUFx10 and rewired the nets of the cells around it. Both attempts
+stopped in the detailed route's first iteration, about 40 minutes in on
+three threads, on the same pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin start_threshold\[186\]$_DFF_P_/SE does not have access point
+
+The first attempt rewired the 175 nets of the 88 cells within 2 um of the new
+buffer, the second the 595 nets of the 392 cells within 5 um. Neither result
+is kept, and the slice stays at slice-8 with its swaps-only ECO. Why that
+pin has no access point was not analysed; wider rewiring did not change it.
+Not tried: padding around the new buffer, and a fanout limit at the clock
+tree stage, which means a new route of the slice.
