@@ -230,13 +230,15 @@ Sign-off of slice-8
 -------------------
 
 ``signoff run signoff/saida_slice.toml --record`` on slice-8's database, 24
-minutes on six jobs (``runs/reports/slice-8_signoff.txt``): SIGNOFF FAIL with
-26 checks passed. ir failed only because its pending row no longer fails
-(the row is removed), and electrical stays open on the same net of fanout
-60 (20 pins at SS up to 339 ps, 25 at FF up to 366 ps): the repair with a
-margin after the tree passed it on the placement estimate. Setup +31.3 ps,
-hold +2.8 ps, power 28.7 mW, drc and lvs pass. The run wrote the slice's
-row of ``runs/signoff.csv``.
+minutes on six jobs: SIGNOFF FAIL with 26 checks passed. ir failed only
+because its pending row no longer failed, and electrical stayed open on the
+same net of fanout 60 (20 pins at SS up to 339 ps, 25 at FF up to 366 ps):
+the repair with a margin after the tree passed it on the placement
+estimate. With the ir row removed, a second whole run with ``--record`` (39
+minutes on five jobs, ``runs/reports/slice-8_signoff.txt``) ended SIGNOFF
+OPEN: 27 checks passed, electrical open. Setup +31.3 ps, hold +2.8 ps,
+power 28.7 mW, drc and lvs pass. The run wrote the slice's row of
+``runs/signoff.csv``.
 
 Slew ECO attempts (slice-9)
 ===========================
