@@ -83,6 +83,24 @@ and macros over the core).
      - 0
      - 0 (sign-off drc)
      - 34,023 cells, 53.4%
+   * - slice-8
+     - ``85c45b8`` to ``158d0d5`` (slice-7's placement)
+     - clock tree to ECO, GDS, whole sign-off
+     - +31.3 (sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 34,025 cells, 53.4%
+   * - slice-9
+     - ``52a618d`` (slice-8's swaps)
+     - slew ECO, stopped in detailed route (DRT-1231), twice
+     -
+     -
+     -
+     -
+     -
+     - one buffer added
    * - top-1
      - ``b3b02e5`` (earlier RTL)
      - placement
@@ -129,12 +147,22 @@ and macros over the core).
      - 0 (router)
      - 30,789 cells, 3,691 hold buffers
 
+   * - top-6
+     - ``10aaf20``, on slice-7's views
+     - detailed route, GDS, sign-off stopped during drc
+     - -226.8 (sign-off)
+     - -145,479 (flow)
+     - -97.4 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 40,777 cells, 8,038 hold buffers
+
 Records:
 
 * ``slice_size.rst`` (slice-1): collision buffer depth and the slice's size
 * ``slice_placement.rst`` (slice-2 to slice-4): placed slices, the record queue and the outline
 * ``top_placement.rst`` (top-1, top-2): the strip floorplan and the merged registers
-* ``slice_backend.rst`` (slice-5 to slice-7): the slice's clock tree,
-  routing, ECO and whole sign-off run
-* ``top_backend.rst`` (top-3 to top-5): the top's clock trees, routing and
-  whole sign-off run
+* ``slice_backend.rst`` (slice-5 to slice-9): the slice's clock tree,
+  routing, ECO, IR drop and whole sign-off runs
+* ``top_backend.rst`` (top-3 to top-6): the top's clock trees, routing,
+  RTL and scan changes and whole sign-off runs

@@ -192,3 +192,158 @@ netlist and parasitics read for each of the eight instances,
 mode, setup met and hold -512 ps at SS and -418 ps at TT, which the top's
 own run with the slices' views does not show and which is not explained
 yet.
+
+RTL, scan and clock tree rework (top-6)
+=======================================
+
+top-6 is the top built from commit ``10aaf20`` on slice-7's views (whose
+abstract is byte for byte slice-8's), through synthesis, placement, the
+clock tree on the slow corner, hold repair on the fast corner, global route
+and detailed route on twelve threads.
+
+What changed, each from a report of top-5:
+
+* The merge nodes 1 to 7 take their slice's stream into a two-entry input
+  buffer, so ``rec_ready`` comes from a register and every merge decision
+  compares registers (top-5: -213 ps on ``u_slice1/rec_ready``, 130 to
+  173 ps on the nodes' head, spare and horizon registers). This adds 2,142
+  flip-flops to the top.
+* The scan lockup latches and their ``scan_en`` gates are in the RTL, and
+  each chain starts at the flip-flop nearest its ``scan_in`` pin (top-5:
+  -411 ps from ``scan_in`` to a first flip-flop 1 mm away; equiv and rtl
+  failed on the 64 slice scan inputs). In top-6 the first flip-flops stand
+  16 to 19 um from their pins.
+* The clock tree stage no longer runs ``repair_clock_nets``, which in
+  top-5 cut 40 nets of the register tree and left registers up to 200 ps
+  apart (``clkbuf_3_0_2`` to ``clkbuf_leaf_3`` gained four buffers, 120 ps,
+  against one on the capture side). The slice branch and cfg_clk's tap get
+  repeaters of their own, evenly spaced along the north strip and down the
+  east region; a first version ran the tap diagonally across the slices,
+  and legalization moved those repeaters off the macros and made cfg_clk's
+  registers 70 ps late, which is also the 70 ps that top-5's report showed
+  and its balance step did not. Setup repair holds the tree's cells (it had
+  swapped 14 of them to SLVT) and keeps buffers it would have removed (97
+  removals left the timestamp registers' inputs at 561 ps of slew).
+* Register groups behind one clock gate or leaf buffer are levelled against
+  the registers' mean: late groups move one net up, early ones get delay
+  buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-5
+     - top-6
+   * - placed, setup / hold (ps, ideal clocks)
+     -
+     - +4.9 / +10.6
+   * - clock tree stage, setup SS after repair (ps)
+     - -292.3 (TNS -4,629)
+     - -4.6 (TNS -4.6)
+   * - register clock arrivals at SS, spread (ps)
+     - 598 to 811 (top-5 sign-off)
+     - 652 to 798 (145)
+   * - slices against the registers' mean (ps)
+     - -7 to +12
+     - -7 to -2
+   * - cfg_clk against core_clk, registers' mean (ps)
+     - +70 (report), -0.4 (balance)
+     - +2.1 (balance)
+   * - hold repair at FF
+     - 3,691 cells
+     - 8,038 cells
+   * - global route: overflow, setup SS (ps)
+     - 0, -251
+     - 0, -237.9 (TNS -154,092)
+
+Hold repair is the problem of this run. It ran in a session with the fast
+corner alone, found 7,323 endpoints and added 8,038 cells. About 3,700 of
+them drive scan inputs between clock branches (638 on the merge nodes' head
+registers, 565 and 479 on their spare registers), and 896 the data inputs
+of the new input buffers' spare registers from the slices' outputs. Where such a buffer sits on a flip-flop's output that
+also feeds logic, the functional path carries it too, and the fast-corner
+session cannot see the slow corner's setup: the worst path at global route,
+from node 3's head into node 3's and node 4's head and spare clock gates,
+carries two hold buffers of 209 ps on the head's output. Clock tree stage
+-4.6 ps became -237.9 ps at global route this way. The next run needs the
+top's chains reordered by clock branch after the tree (as the slice's are)
+and hold repair that keeps off shared nets or sees the slow corner.
+
+Detailed route on twelve threads took 1 hour 52 minutes (violations
+16,469, 2,182, 1,510, 51, 8 and 0 over the iterations) and ended with no
+violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, routed and extracted in the flow
+     - top-5
+     - top-6
+   * - setup WNS / TNS, SS (ps)
+     - -414.6 / -99,828
+     - -226.8 / -145,479
+   * - hold WNS / TNS, SS (ps)
+     - -67.9 / -15,323
+     - -4.1 / -10.3
+   * - mean register clock arrival, SS (ps)
+     - core_clk 695.4, cfg_clk 678.7
+     - core_clk 718.1, cfg_clk 682.5
+   * - instances
+     - 30,789 cells, 126,563 fill and decap
+     - 40,777 cells, 128,390 fill and decap
+
+The scan inputs and the slice's ``rec_ready`` no longer miss. The setup
+misses spread over many register groups at -150 to -227 ps (sign-off, SS):
+the control stages' ``issue_data`` (38 endpoints, -227 ps), the merge nodes'
+head registers (764, -221 ps) and spare registers (592, -189 ps), the
+timestamp registers under the slices (90, -221 ps), the nodes' clock gate
+enables and ``m_axis_tready`` into the export's gate (-202 ps). The worst
+path shows the two causes that they share:
+
+.. code-block:: text
+
+   0.7497 ^ wire13075/Y (BUFx16f_ASAP7_75t_SL)        launch: two wire buffers
+   0.8451 ^ clkbuf_leaf_19_core_clk_regs/Y             of the builder's own clock
+   0.8460 ^ u_ctl_bridge.pending[15]$_SDFFE_PN1P_/CLK  net repair, 116 ps
+   1.5159 v hold17579/Y (HB4xp67_ASAP7_75t_L)          three hold buffers on the
+   1.6023 ^ hold17580/Y (HB4xp67_ASAP7_75t_L)          path, 238 ps
+   1.7398 ^ hold17581/Y (HB4xp67_ASAP7_75t_L)
+   1.5579 ^ g_band[0].u_ctl_stage.issue_data[5]$_SDFF_PN0_/CLK   capture, 197 ps
+                                                               earlier
+  -0.2268   slack (VIOLATED)
+
+The register tree still spreads about 150 ps: the tree builder's own clock
+net repair (``-repair_clock_nets``, eight buffers on five long nets) adds
+delay to some branches after its balancing, and the levelling of register
+groups narrowed the spread by only 18 ps. The hold buffers, placed at the
+fast corner alone, sit on paths that are critical at the slow corner. Hold
+at the slow corner is nearly met (-15 ps) where top-5 missed by 68 ps. No
+ECO was run.
+
+Sign-off of top-6
+-----------------
+
+``signoff run signoff/saida_mbt.toml -D stage=final --record -j 7`` on
+top-6's routed database, with slice-8's views, GDS and sign-off run for the
+slices. It was stopped after 57 minutes, with drc at 74 of its 340 windows
+and mutants running, because it would not have ended in the time left; so
+drc, mutants, levels, goals and record gave no verdict and the top has no
+row in ``runs/signoff.csv`` (``runs/reports/top-6_signoff.txt``).
+
+* Passed: lock, size, placement, structure, design, grid, bench, equiv,
+  parasitics, coverage, corners, crossings, macros, power, rtl, gatesim,
+  lvs, routing, ir (0.78% on VDD, 0.56% on VSS), exceptions, constrained
+  and sdc. equiv, rtl and macros failed in top-5.
+* Open on their pending rows: slack (setup -227 ps at SS over 1,927
+  endpoints, -57 ps at TT; hold -15, -60 and -97 ps at SS, TT and FF) and
+  clocks (port register skew 90 ps against 45 ps; clock slew 203 ps at TT
+  on the 16 pins behind one leaf buffer).
+* Failed: electrical, on one output over its capacitance limit (``_35617_``,
+  25.0 fF against 23.04 fF), which had no pending row; slew, 84 pins over the
+  limit at SS against 416 in top-5, was open on its row.
+
+Flat timing of the two levels (``make check-flat-timing`` on this run's
+netlist and parasitics and slice-8's): functional setup -226.8 ps at SS and
+-57.3 ps at TT, hold -39.8 ps at SS and -61.8 ps at TT, the same paths as
+the top's own run; the FF corner and shift mode had not ended when this
+record was written.

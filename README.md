@@ -14,9 +14,9 @@ and a bump-fed power grid.
 
 ![routed top](runs/saida_mbt_routed.png)
 
-The routed slice (run slice-7): eight bank register files on the east and
+The routed slice (run slice-8): eight bank register files on the east and
 west edges, the two record FIFO register files at the bottom, sample lanes
-in from the north. The routed top (run top-5): the eight slices in a row,
+in from the north. The routed top (run top-6): the eight slices in a row,
 the band of merge nodes, timestamp and control stages below them, and the
 export and register block at the east end.
 
@@ -25,55 +25,66 @@ The specification is `doc/plan.rst`, the port and register reference is
 
 ## Status
 
-The design is **not signed off**. The slice is routed, streamed to GDS and
-has a whole `signoff` run on record (slice-7: SIGNOFF OPEN, 26 checks pass,
-ir and electrical open). The top level is routed with no DRC violation and
-streamed to GDS on the routed slice's views (top-5), with setup misses of up
-to 415 ps and hold misses of up to 68 ps at the slow corner after
-extraction; its whole sign-off run (top-5) passes 20 checks, among them
-drc, lvs, ir and power, leaves levels open and fails slack, electrical,
-clocks, macros, equiv, rtl and record, and structure and crossings, which
-pass with the entries added since (`runs/top_backend.rst`).
+The design is **not signed off**, and RTL freeze is not declared.
+
+The slice (run slice-8) is routed with no DRC violation, streamed to GDS and
+has a whole `signoff` run on record: SIGNOFF OPEN, 27 checks pass, among them
+slack, ir, drc and lvs, and electrical is open (`runs/reports/slice-8_signoff.txt`).
+
+The top level (run top-6) carries the RTL changes that the routed top-5 called
+for: the merge nodes register their slice's record stream, the scan lockup
+latches stand in the RTL, and each scan chain starts beside its pin. It is
+routed with no DRC violation and streamed to GDS with slice-8 merged in. Its
+whole `signoff` run with `--record` was stopped during drc for lack of
+time, so the top has no row in `runs/signoff.csv`. Up to then 22 checks
+passed, among them equiv, rtl, structure, crossings, macros, lvs, ir, power
+and bench, slack and clocks were open on their pending rows, and
+electrical failed on one unlisted capacitance miss, now listed
+(`runs/reports/top-6_signoff.txt`). top-5's whole run, which did finish,
+is in `runs/top_backend.rst`.
 The figures below name the run in `runs/` that produced them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock at the SS corner, 5% derates, 27 ps uncertainty | 909 ps | slice: setup +23.8 ps, hold +0.1 ps (sign-off, extracted); top: setup -414.6 ps, hold -67.9 ps (flow, extracted) | slice-7, top-5 |
-| samples applied per cycle (engine) | at least 32 | 32 | sign-off bench of slice-7 |
-| sample to export record, no contention | at most 20 cycles | 16 | sign-off bench of slice-7 |
-| slice utilization | 52% | 53.4% routed (51.4% placed) | slice-7 (slice-4) |
-| SLVT share of cells | at most 35% | slice 0.9%, top 5.0% after hold repair | slice-7, top-5 |
-| channels between slices | at most 10 um | 3.456 um | top-5 |
-| static IR drop, 1.25 x burst-storm power | 3% (1.8% top, 0.6% slice) | slice 0.71% VDD, 0.82% VSS (over its share); top within its 1.8% (sign-off ir passes) | slice-7, top-5 |
-| slice power, SS, burst-storm activity | | 28.7 mW | slice-7 |
-| slice instances | about 24,000 | 35,744 (34,023 cells, 1,711 taps, 10 macros) | slice-7 |
-| top instances | about 12,000 | 26,042 placed cells, 30,789 routed (3,691 of them hold buffers) | top-5 |
+| core clock at the SS corner, 5% derates, 27 ps uncertainty | 909 ps | slice: setup +31.3 ps, hold +2.8 ps; top: setup -226.8 ps, hold -15.3 ps (SS) and -97.4 ps (FF); sign-off, extracted | slice-8, top-6 |
+| samples applied per cycle (engine) | at least 32 | 32 | sign-off bench on top-6's RTL (`--only lock,design,bench,coverage`) |
+| sample to export record, no contention | at most 20 cycles | 16 | sign-off bench on top-6's RTL |
+| slice utilization | 52% | 53.4% routed | slice-8 |
+| SLVT share of cells | at most 35% | slice 0.9%, top 3.1% after hold repair | slice-8, top-6 |
+| channels between slices | at most 10 um | 3.456 um | top-6 |
+| static IR drop, 1.25 x burst-storm power | 3% (1.8% top, 0.6% slice) | slice 0.40% VDD, 0.41% VSS; top 0.78% VDD, 0.56% VSS | slice-8, top-6 |
+| slice power, SS, burst-storm activity | | 28.7 mW | slice-8 |
+| slice instances | about 24,000 | 35,746 (34,025 cells, 1,711 taps, 10 macros) | slice-8 |
+| top instances | about 12,000 | 31,396 placed cells, 40,777 routed (8,038 of them hold buffers) | top-6 |
 
 What is open, and why (the sign-off misses are also rows of
 `signoff/pending`):
 
-* Slice IR drop: 0.71% on VDD and 0.82% on VSS against its 0.6% share, worst
-  beside the register files' clock drivers under the record FIFO. The grid
-  over the macros needs denser straps, which means a new floorplan.
-* Slice slew: 19 to 23 pins of one net of fanout 60 over the 320 ps limit
-  (up to 363 ps at FF). The net needs a second buffer; the ECO that buffers
-  and reroutes stopped twice on a pin without access point (DRT-1231), so
-  the slice's ECO is threshold-voltage swaps alone for now.
-* Top: setup misses of up to 415 ps from three causes (scan chains that
-  begin 1 mm from their pins, the merge nodes' ready and horizon logic, and
-  `m_axis_tready` into the export clock gate), hold misses at the slow corner
-  and 416 pins over the slew limit, worst on the timestamp registers' inputs
-  (`runs/top_backend.rst`). No ECO has run on the top.
-* Flat timing across the hierarchy ran on the sign-off outputs of slice-7
-  and top-5 and fails (functional setup -319 ps, hold -96 ps at SS; shift
-  hold -512 ps at SS, not explained yet). The scan shift simulation passes
-  on the routed slice's eight chains; on the routed top, and the targets
-  check of the IR sum and strap offsets, it has not run.
-* Top equivalence: the flow's scan lockup latches drive the slices' scan
-  inputs, which the RTL lacks; the latches belong in the RTL.
-* RTL freeze is not declared: the top's setup misses in the merge nodes and
-  the export gate call for RTL changes.
-* The slice is about 40% and the top about twice over the plan's size
+* Top setup, -227 ps at SS over 1,927 endpoints. The register tree still
+  spreads about 150 ps, because the tree builder's own clock net repair adds
+  buffers after its balancing, and hold repair at the fast corner put some
+  of its 8,038 buffers on flip-flop outputs shared with paths that are
+  critical at the slow corner (`runs/top_backend.rst`).
+* Top hold at FF (-97 ps, mostly scan hops between clock branches), 84 pins
+  over the slew limit (the worst two leaf buffer inputs of the register
+  tree, 517 ps) and one output over its capacitance limit. No ECO has run on
+  the top.
+* Slice slew: 20 to 25 pins of one net of fanout 60 over the 320 ps limit
+  (up to 366 ps at FF). The ECO that splits it stopped twice on a pin
+  without access point (DRT-1231), so the slice keeps its swaps-only ECO.
+* The top's `levels` check stays open while the slice is open.
+* RTL freeze: the merge nodes' A side (the decision on the upstream head and
+  the ready back into it) and `m_axis_tready` into the export gate are still
+  among the top's misses and may need RTL changes.
+* Own scripts: the scan shift simulation passes on the routed top-5 with
+  slice-7's netlist (`runs/reports/top-5_scan_shift.txt`) and on the placed
+  top-6; the targets check passes on slice-7 and top-5
+  (`runs/reports/top-5_targets.txt`) and has not run on top-6, whose
+  sign-off run was stopped. Flat timing on slice-8 and top-6 fails in
+  functional mode at SS and TT (setup -226.8 ps, hold -61.8 ps at TT,
+  `runs/reports/top-6_flat_timing.txt`); its FF corner and shift mode did not
+  finish, and the shift hold of -512 ps seen on top-5 is not explained.
+* The slice is about 40% and the top about three times over the plan's size
   estimates (`runs/slice_size.rst`).
 
 ## Building
