@@ -34,14 +34,13 @@ slack, ir, drc and lvs, and electrical is open (`runs/reports/slice-8_signoff.tx
 The top level (run top-6) carries the RTL changes that the routed top-5 called
 for: the merge nodes register their slice's record stream, the scan lockup
 latches stand in the RTL, and each scan chain starts beside its pin. It is
-routed with no DRC violation and streamed to GDS with slice-8 merged in. Its
-whole `signoff` run with `--record` was stopped during drc for lack of
-time, so the top has no row in `runs/signoff.csv`. Up to then 22 checks
-passed, among them equiv, rtl, structure, crossings, macros, lvs, ir, power
-and bench, slack and clocks were open on their pending rows, and
-electrical failed on one unlisted capacitance miss, now listed
-(`runs/reports/top-6_signoff.txt`). top-5's whole run, which did finish,
-is in `runs/top_backend.rst`.
+routed with no DRC violation and streamed to GDS with slice-8 merged in, and
+has a whole `signoff` run on record (`-D stage=final --record`, 1 hour 28
+minutes): 25 checks pass, among them drc, lvs, equiv, rtl, structure,
+crossings, macros, ir, power, bench and mutants; slack, clocks, electrical
+and levels are open on their pending rows; the verdict reads FAIL only on
+the pending row for the missing record, which the run itself filled and
+which is now removed (`runs/reports/top-6_signoff.txt`).
 The figures below name the run in `runs/` that produced them.
 
 | Target | Limit | Measured | Run |
@@ -65,7 +64,8 @@ What is open, and why (the sign-off misses are also rows of
   buffers after its balancing, and hold repair at the fast corner put some
   of its 8,038 buffers on flip-flop outputs shared with paths that are
   critical at the slow corner (`runs/top_backend.rst`).
-* Top hold at FF (-97 ps, mostly scan hops between clock branches), 84 pins
+* Top hold at FF (-97 ps, mostly scan hops between clock branches, the
+  worst behind four wire buffers of the clock gates' own tree), 84 pins
   over the slew limit (the worst two leaf buffer inputs of the register
   tree, 517 ps) and one output over its capacitance limit. No ECO has run on
   the top.
