@@ -113,6 +113,8 @@ saida_mbt_CLOCK_MAX_WIRE := 60
 saida_mbt_DATA_MAX_WIRE := 200
 saida_mbt_CLOCK_DELAY_BUFFER := BUFx4f_ASAP7_75t_L
 saida_mbt_CLOCK_DELAY_STEP := 18
+# register groups are padded up to this percentile of the groups' arrivals
+saida_mbt_CLOCK_LEVEL_PERCENTILE := 95
 saida_mbt_SETUP_MARGIN := 5
 # slew and capacitance margin of the repairs after the tree, in percent
 saida_mbt_SLEW_MARGIN := 20
@@ -133,7 +135,7 @@ saida_mbt_BACKEND_ENV := $(saida_mbt_ENV) LIBS= \
   SIGNAL_LAYERS=$(saida_mbt_SIGNAL_LAYERS) CLOCK_LAYERS=$(saida_mbt_CLOCK_LAYERS) \
   CTS_BUFFERS='$(saida_mbt_CTS_BUFFERS)' CTS_ROOT_BUFFER=$(saida_mbt_CTS_ROOT_BUFFER) \
   CLOCK_MAX_WIRE=$(saida_mbt_CLOCK_MAX_WIRE) DATA_MAX_WIRE=$(saida_mbt_DATA_MAX_WIRE) CLOCK_DELAY_BUFFER=$(saida_mbt_CLOCK_DELAY_BUFFER) \
-  CLOCK_DELAY_STEP=$(saida_mbt_CLOCK_DELAY_STEP) SLICE_VIEWS_FROM=$(VIEWS_FROM) SETUP_MARGIN=$(saida_mbt_SETUP_MARGIN) SLEW_MARGIN=$(saida_mbt_SLEW_MARGIN) \
+  CLOCK_DELAY_STEP=$(saida_mbt_CLOCK_DELAY_STEP) CLOCK_LEVEL_PERCENTILE=$(saida_mbt_CLOCK_LEVEL_PERCENTILE) SLICE_VIEWS_FROM=$(VIEWS_FROM) SETUP_MARGIN=$(saida_mbt_SETUP_MARGIN) SLEW_MARGIN=$(saida_mbt_SLEW_MARGIN) \
   HOLD_MARGIN=$(saida_mbt_HOLD_MARGIN) HOLD_CELLS='$(saida_mbt_HOLD_CELLS)' \
   SETUP_ITERATIONS=$(saida_mbt_SETUP_ITERATIONS) HOLD_BUFFER_PERCENT=$(saida_mbt_HOLD_BUFFER_PERCENT) \
   ROUTE_ADJUSTMENT=$(saida_mbt_ROUTE_ADJUSTMENT) DECAP_CELLS='$(saida_mbt_DECAP_CELLS)' \
@@ -142,19 +144,23 @@ saida_mbt_BACKEND_ENV := $(saida_mbt_ENV) LIBS= \
 # clock tree, balanced to the slices' insertion delay, and setup repair,
 # with the slow corner alone
 $(saida_mbt_OUT)/cts/inputs.sha: FORCE
-	$(call stamp,$(TOP_FLOW)/cts.tcl flow/scripts/open.tcl flow/scripts/checks.tcl flow/scripts/corners.tcl \
+	$(call stamp,$(TOP_FLOW)/cts.tcl flow/scripts/scan_reorder.tcl flow/scripts/open.tcl flow/scripts/checks.tcl flow/scripts/corners.tcl \
 	  flow/scripts/reports.tcl $(saida_mbt_SDC) $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF),$(saida_mbt_BACKEND_ENV))
 
 $(saida_mbt_OUT)/cts/saida_mbt.odb: $(saida_mbt_OUT)/cts/inputs.sha $(saida_mbt_OUT)/place/saida_mbt.odb
 	env $(saida_mbt_BACKEND_ENV) CORNERS=slow $(OPENROAD) $(saida_mbt_OUT)/logs/cts.log $(TOP_FLOW)/cts.tcl
 
-# hold repair with the fast corner alone
+# hold repair with the slow and fast corners, the crossings between core_clk
+# and cfg_clk aside, then with the fast corner alone
 $(saida_mbt_OUT)/hold/inputs.sha: FORCE
 	$(call stamp,$(TOP_FLOW)/hold.tcl flow/scripts/open.tcl flow/scripts/checks.tcl flow/scripts/corners.tcl \
-	  flow/scripts/reports.tcl $(saida_mbt_SDC) $(SLICE_LEF) $(SLICE_LIB_FF),$(saida_mbt_BACKEND_ENV))
+	  flow/scripts/reports.tcl $(saida_mbt_SDC) $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF),$(saida_mbt_BACKEND_ENV))
 
 $(saida_mbt_OUT)/hold/saida_mbt.odb: $(saida_mbt_OUT)/hold/inputs.sha $(saida_mbt_OUT)/cts/saida_mbt.odb
-	env $(saida_mbt_BACKEND_ENV) CORNERS=fast $(OPENROAD) $(saida_mbt_OUT)/logs/hold.log $(TOP_FLOW)/hold.tcl
+	env $(saida_mbt_BACKEND_ENV) CORNERS='slow fast' HOLD_TO=$(saida_mbt_OUT)/hold/saida_mbt_both.odb \
+	  $(OPENROAD) $(saida_mbt_OUT)/logs/hold_both.log $(TOP_FLOW)/hold.tcl
+	env $(saida_mbt_BACKEND_ENV) CORNERS=fast HOLD_FROM=$(saida_mbt_OUT)/hold/saida_mbt_both.odb \
+	  $(OPENROAD) $(saida_mbt_OUT)/logs/hold.log $(TOP_FLOW)/hold.tcl
 
 # global route, reported at the slow corner
 $(saida_mbt_OUT)/route/global.sha: FORCE
@@ -175,24 +181,19 @@ $(saida_mbt_OUT)/final/saida_mbt.odb: $(saida_mbt_OUT)/route/inputs.sha $(saida_
 $(saida_mbt_OUT)/final/saida_mbt.def $(saida_mbt_OUT)/final/saida_mbt.spef $(saida_mbt_OUT)/final/saida_mbt.v: \
   $(saida_mbt_OUT)/final/saida_mbt.odb
 
-# ECO on the routed database in two sessions: slew, setup and hold with the
-# slow corner alone, then hold with the fast corner alone; the platform's M8
-# and M9 take the extraction rules' resistance first
-saida_mbt_ECO_ENV := $(saida_mbt_BACKEND_ENV) MODIFY_LOOP= ECO_RC_TCL=$(TOP_FLOW)/layer_rc.tcl
-$(saida_mbt_OUT)/eco_setup/inputs.sha: FORCE
-	$(call stamp,flow/scripts/eco.tcl $(TOP_FLOW)/layer_rc.tcl flow/scripts/open.tcl flow/scripts/checks.tcl \
-	  flow/scripts/corners.tcl flow/scripts/reports.tcl flow/scripts/hold.tcl $(saida_mbt_SDC) $(SLICE_LEF) $(SLICE_LIB_SS),$(saida_mbt_ECO_ENV))
-
-$(saida_mbt_OUT)/eco_setup/saida_mbt.odb: $(saida_mbt_OUT)/eco_setup/inputs.sha $(saida_mbt_OUT)/final/saida_mbt.odb
-	env $(saida_mbt_ECO_ENV) CORNERS=slow ECO_FROM=final ECO_TO=eco_setup ECO_REPAIR='design setup hold' \
-	  $(OPENROAD) $(saida_mbt_OUT)/logs/eco_setup.log flow/scripts/eco.tcl
-
+# ECO on the routed database in one session with the slow and fast
+# corners: slew, setup and hold repair, the crossings between core_clk and
+# cfg_clk left out of the hold repair (each detailed route of the top costs
+# a pass over the whole die, so there is one); the platform's M8 and M9 take
+# the extraction rules' resistance first
+saida_mbt_ECO_ENV := $(saida_mbt_BACKEND_ENV) MODIFY_LOOP= ECO_RC_TCL=$(TOP_FLOW)/layer_rc.tcl ECO_HALO=2.0
 $(saida_mbt_OUT)/eco/inputs.sha: FORCE
 	$(call stamp,flow/scripts/eco.tcl $(TOP_FLOW)/layer_rc.tcl flow/scripts/open.tcl flow/scripts/checks.tcl \
-	  flow/scripts/corners.tcl flow/scripts/reports.tcl flow/scripts/hold.tcl $(saida_mbt_SDC) $(SLICE_LEF) $(SLICE_LIB_FF),$(saida_mbt_ECO_ENV))
+	  flow/scripts/corners.tcl flow/scripts/reports.tcl flow/scripts/hold.tcl $(saida_mbt_SDC) $(SLICE_LEF) \
+	  $(SLICE_LIB_SS) $(SLICE_LIB_FF),$(saida_mbt_ECO_ENV))
 
-$(saida_mbt_OUT)/eco/saida_mbt.odb: $(saida_mbt_OUT)/eco/inputs.sha $(saida_mbt_OUT)/eco_setup/saida_mbt.odb
-	env $(saida_mbt_ECO_ENV) CORNERS=fast ECO_FROM=eco_setup ECO_TO=eco ECO_REPAIR=hold \
+$(saida_mbt_OUT)/eco/saida_mbt.odb: $(saida_mbt_OUT)/eco/inputs.sha $(saida_mbt_OUT)/final/saida_mbt.odb
+	env $(saida_mbt_ECO_ENV) CORNERS='slow fast' ECO_FROM=final ECO_TO=eco ECO_REPAIR='design setup hold' \
 	  $(OPENROAD) $(saida_mbt_OUT)/logs/eco.log flow/scripts/eco.tcl
 
 $(saida_mbt_OUT)/eco/saida_mbt.def $(saida_mbt_OUT)/eco/saida_mbt.spef $(saida_mbt_OUT)/eco/saida_mbt.v: \

@@ -131,6 +131,9 @@ proc split_net {net} {
   }
   $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   $copy setPlacementStatus PLACED
+  # a site free on each side keeps the pin access of the neighbours as it
+  # was routed (DRT-1231 on a neighbour's scan enable pin, slice-9 attempts)
+  set_placement_padding -instances [get_cells $name] -left 1 -right 1
   return 1
 }
 
@@ -156,9 +159,21 @@ if {"hold" ni $repairs} {
   foreach port $test_ports {
     unset_case_analysis $port
   }
+  # with both corners loaded, a divided clock's latency mixes them: the
+  # crossings between core_clk and cfg_clk are left out of this repair, as
+  # in the top's hold stage (flow/top/hold.tcl gives the reason)
+  set divided [expr {[llength $corners] > 1 && [llength [get_clocks -quiet cfg_clk]] && [llength [get_clocks -quiet core_clk]]}]
+  if {$divided} {
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+    set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+  }
   unset_dont_use $::env(HOLD_CELLS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   set_dont_use $::env(HOLD_CELLS)
+  if {$divided} {
+    unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+    unset_path_exceptions -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+  }
   foreach port $test_ports {
     set_case_analysis 0 $port
   }
@@ -269,7 +284,54 @@ global_route -end_incremental -congestion_report_file $reports/${stage}_congesti
 filler_placement -prefix FILL_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
 global_connect
 check_placement -verbose
-detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
+# The router can stop with DRT-1231, a pin without an access point, on a
+# cell that the ECO did not touch (slice-9 attempts, twice). The wires of
+# every net on such a cell are taken out and the route runs again, as the
+# stock flow's notes advise, at most ECO_ROUTE_RETRIES times.
+proc nets_of_pin {name} {
+  set block [ord::get_db_block]
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance $inst_name for the router's pin $name"
+  }
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+set retries [setting ECO_ROUTE_RETRIES 3]
+for {set attempt 0} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {set pin}]]
+  if {![llength $pins] || $attempt >= $retries} {
+    error "eco: detailed route stopped: $message"
+  }
+  set cleared 0
+  foreach pin $pins {
+    foreach net [nets_of_pin $pin] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  puts "eco: route attempt $attempt stopped on [llength $pins] pins without access point ([join $pins {, }]); $cleared nets rewired"
+  append changes "\nroute attempt $attempt: DRT-1231 on [join $pins {, }], $cleared nets rewired"
+}
 set input [open $reports/${stage}_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $input]]
 close $input

@@ -13,6 +13,34 @@ proc driver_iterm {net} {
   return NULL
 }
 
+# a gate's output carries the chain on: in a slice it drives the scan
+# output, at the top a lockup latch ahead of the next slice; buffers and
+# inverters that repair put on the way are followed
+proc leads_on {output {depth 0}} {
+  set net [$output getNet]
+  foreach port [$net getBTerms] {
+    if {[string match scan_out* [$port getName]]} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "D" && [string match DLL* $master]} {
+      return 1
+    }
+    set next [$inst findITerm Y]
+    if {$depth < 4 && [regexp {^(BUF|INV|HB)} $master] && $next ne "NULL" && [$next getNet] ne "NULL" &&
+        [leads_on $next [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc scan_output_net {inst} {
   set net [[$inst findITerm QN] getNet]
   if {$net eq "NULL"} {
@@ -60,6 +88,7 @@ proc branch_changes {order} {
 }
 
 set reordered 0
+set continued 0
 set changes_before 0
 set changes_after 0
 foreach chain $chains {
@@ -72,10 +101,8 @@ foreach chain $chains {
     if {[$iterm isOutputSignal] || $output eq "NULL" || [$output getNet] eq "NULL"} {
       continue
     }
-    foreach port [[$output getNet] getBTerms] {
-      if {[string match scan_out* [$port getName]]} {
-        lappend tail_pins $iterm
-      }
+    if {[leads_on $output]} {
+      lappend tail_pins $iterm
     }
   }
   set tail_ports {}
@@ -116,6 +143,12 @@ foreach chain $chains {
     $port connect $previous
   }
   incr reordered [llength $chain]
+  if {[llength $tail_pins] || [llength $tail_ports]} {
+    incr continued
+  }
+}
+if {$continued != $::env(SCAN_CHAINS)} {
+  error "scan: $continued chains lead on to a scan output or a lockup latch, not $::env(SCAN_CHAINS)"
 }
 
 # scan nets left without a load

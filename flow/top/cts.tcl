@@ -74,6 +74,88 @@ while {[set driver [driver_of [$divider_clock getNet]]] ne "NULL" &&
 }
 puts "divider clock gate: $removed delay buffers removed"
 
+# clock gates
+# The builder puts core_clk's clock gates on a tree of their own, apart from
+# the registers, and clusters them up to 242 um wide; in top-6 that tree
+# ran 43 gates from eleven buffers along the band, its clock net repair
+# added wire buffers of 60 to 90 ps each on the long runs, and gated groups
+# came up to 300 ps after their neighbours at FF after routing (hold -97 ps
+# on scan hops out of them). Each gate on core_clk now hangs beside the
+# register tree's leaf buffer nearest to it, on that buffer's input net,
+# the gates' own tree is taken out, and the register groups are levelled
+# below.
+proc on_cfg_clk {inst divider} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set cell [$driver getInst]
+    if {$cell eq $divider} {
+      return 1
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      set input [$cell findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+set leaf_inputs {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_*_core_clk_regs [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend leaf_inputs [list $x $y [[$inst findITerm A] getNet]]
+  }
+}
+if {![llength $leaf_inputs]} {
+  error "no leaf buffers of core_clk's register tree"
+}
+set rehung 0
+foreach inst [$block getInsts] {
+  if {$inst eq $divider || ![string match ICG* [[$inst getMaster] getName]] || [on_cfg_clk $inst $divider]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best {}
+  foreach entry $leaf_inputs {
+    lassign $entry leaf_x leaf_y net
+    set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq {} || $gap < [lindex $best 0]} {
+      set best [list $gap $net]
+    }
+  }
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [lindex $best 1]
+  incr rehung
+}
+# buffers left without a load go, up the tree
+set pruned 0
+for {set changed 1} {$changed} {} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK" ||
+        ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [$output getNet]
+    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr pruned
+      set changed 1
+    }
+  }
+}
+puts "clock gates: $rehung moved onto the register tree's leaf nets, $pruned buffers of their own tree removed"
+
 proc place_near {inst x y} {
   set row_height [[[$inst getMaster] getSite] getHeight]
   $inst setLocation [expr {round($x)}] [expr {round($y) / $row_height * $row_height}]
@@ -104,10 +186,13 @@ proc insert_ahead {loads master name x y} {
 # (top-6's first clock tree), whole gated branches early or late by a few
 # buffers, and hold repair then took 7,320 cells, most of them on the slice
 # outputs into the merge nodes' late input buffers. The registers behind one
-# clock gate, or else behind one leaf buffer, form a group. A group that
-# comes late against the registers' mean by most of a delay step moves its
-# gate or leaf one net up the tree, and is moved back where that leaves it
-# further off; an early group gets delay buffers ahead of its gate or leaf.
+# clock gate, or else behind one leaf buffer, form a group. In top-6 a late
+# group moved its gate or leaf one net up the tree; that hung five leaf
+# buffers in the west on a net driven 250 um away, whose inputs then saw
+# 517 ps of slew after routing, and it narrowed the spread by 18 ps only.
+# Groups are now only padded: every group that comes early against the
+# CLOCK_LEVEL_PERCENTILE of the groups' arrivals gets delay buffers ahead of
+# its gate or leaf, and the few groups later than that stay as built.
 proc group_head {inst} {
   set leaf ""
   set net [[$inst findITerm CLK] getNet]
@@ -167,50 +252,36 @@ proc spread {offsets} {
   return [format "%.1f to %+.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
+proc level_target {offsets} {
+  set values [lsort -real [dict values $offsets]]
+  return [lindex $values [expr {int($::env(CLOCK_LEVEL_PERCENTILE) / 100.0 * ([llength $values] - 1))}]]
+}
+
 set level_step $::env(CLOCK_DELAY_STEP)
 set level_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
 set level_count 0
 set offsets [register_groups]
 puts "register groups: [dict size $offsets], [spread $offsets] against the mean"
-for {set round 0} {$round < 3} {incr round} {
-  set climbed {}
+# two rounds: the first pads by the nominal step, the second takes up what
+# the step's estimate missed; a group is never padded past the target
+for {set round 0} {$round < 2} {incr round} {
+  set target [level_target $offsets]
+  set inserted 0
   dict for {head offset} $offsets {
-    if {$offset < 0.75 * $level_step} {
-      continue
+    lassign [[$head getInst] getLocation] x y
+    for {set count 0} {$count < round(($target - $offset) / $level_step - 0.25)} {incr count} {
+      insert_ahead [list $head] $level_master clock_level_[incr level_count] $x $y
+      incr inserted
     }
-    set net [$head getNet]
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
-      continue
-    }
-    set upper [[[$driver getInst] findITerm A] getNet]
-    $head disconnect
-    $head connect $upper
-    dict set climbed $head [list $net $offset]
   }
   set offsets [register_groups]
-  set back 0
-  dict for {head entry} $climbed {
-    lassign $entry net before
-    if {[dict exists $offsets $head] && abs([dict get $offsets $head]) > abs($before)} {
-      $head disconnect
-      $head connect $net
-      incr back
-    }
-  }
-  if {$back} {
-    set offsets [register_groups]
-  }
-  puts "leveling round $round: [dict size $climbed] groups moved up, $back moved back, [spread $offsets]"
+  puts [format "leveling round %d: target %+.1f ps, %d delay buffers, groups %s against the new mean" \
+    $round $target $inserted [spread $offsets]]
 }
-dict for {head offset} $offsets {
-  lassign [[$head getInst] getLocation] x y
-  for {set count 0} {$count < round(-$offset / $level_step - 0.25)} {incr count} {
-    insert_ahead [list $head] $level_master clock_level_[incr level_count] $x $y
-  }
-}
-set offsets [register_groups]
-puts "register groups after $level_count delay buffers: [spread $offsets]"
+
+# scan chains follow the built tree: flip-flops on one leaf net follow each
+# other, so that fewer hops see skew between branches and need hold delay
+source [file dirname [info script]]/../scripts/scan_reorder.tcl
 
 # Repeaters from a driver at (x0, y0) to loads at (x1, y1), one every
 # CLOCK_MAX_WIRE, along y0 first and then along x1, so that none lands on a

@@ -1,13 +1,22 @@
-# hold repair at the fast corner, in a session with that corner alone, so
-# that cfg_clk's latency is the fast corner's all the way from core_clk's pin
+# hold repair in two sessions. The first holds the slow and the fast
+# corner, so that repair sees each path's setup slack at the slow corner and
+# keeps its buffers off paths that need it: in top-6 a session with the fast
+# corner alone put 238 ps of hold buffers on the worst setup path. With both
+# corners loaded, cfg_clk's latency up to its divider is the slow corner's at
+# the fast corner too, so the paths between core_clk and cfg_clk show hold
+# misses that a session with one corner does not; they are left out of the
+# first session's hold repair (and of nothing else). The second session,
+# with the fast corner alone, repairs them and whatever else is left.
 source [file dirname [info script]]/../scripts/open.tcl
 source [file dirname [info script]]/../scripts/corners.tcl
 source [file dirname [info script]]/../scripts/reports.tcl
 
 set design $::env(DESIGN)
 set reports $::env(OUT)/reports
-file mkdir $::env(OUT)/hold $reports
-read_db $::env(OUT)/cts/$design.odb
+set from [expr {[info exists ::env(HOLD_FROM)] ? $::env(HOLD_FROM) : "$::env(OUT)/cts/$design.odb"}]
+set to [expr {[info exists ::env(HOLD_TO)] ? $::env(HOLD_TO) : "$::env(OUT)/hold/$design.odb"}]
+file mkdir [file dirname $to] $reports
+read_db $from
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 check_constraints
@@ -16,8 +25,12 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)
 set_propagated_clock [all_clocks]
+if {[llength $corners] > 1} {
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+  set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+}
 estimate_parasitics -placement
-set before [report_corners "hold before repair"]
+set before [report_corners "hold before repair ($corners)"]
 puts $before
 
 # scan_en and test_mode are freed, so that the shift paths are repaired too;
@@ -40,17 +53,19 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
-write_db $::env(OUT)/hold/$design.odb.tmp
+write_db $to.tmp
 check_macros
 check_supplies
 
-set timing $reports/hold_timing.rpt
+set timing $reports/hold_timing_[join $corners _].rpt
 set output [open $timing w]
 puts $output $before
-puts $output [report_corners "hold"]
+puts $output [report_corners "hold ($corners)"]
 puts $output "hold repair: $hold_buffers cells added"
-puts $output [format "cfg_clk registers' mean arrival %.1f ps, core_clk's %.1f ps" \
-  [mean_clock_arrival cfg_clk fast] [mean_clock_arrival core_clk fast]]
+if {[llength $corners] == 1} {
+  puts $output [format "cfg_clk registers' mean arrival %.1f ps, core_clk's %.1f ps" \
+    [mean_clock_arrival cfg_clk fast] [mean_clock_arrival core_clk fast]]
+}
 puts $output [report_cells]
 close $output
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
@@ -59,4 +74,4 @@ set input [open $timing]
 puts [read $input]
 close $input
 
-file rename -force $::env(OUT)/hold/$design.odb.tmp $::env(OUT)/hold/$design.odb
+file rename -force $to.tmp $to
