@@ -122,6 +122,9 @@ saida_mbt_HOLD_MARGIN := 8
 saida_mbt_HOLD_CELLS := HB*xp67_ASAP7_75t_L
 saida_mbt_SETUP_ITERATIONS := 1500
 saida_mbt_HOLD_BUFFER_PERCENT := 5
+# the hold stage's own bound: the first session of top-7's first trial
+# stopped at 5% with 1,874 endpoints left at the fast corner
+saida_mbt_HOLD_STAGE_BUFFER_PERCENT := 10
 
 # routing
 saida_mbt_ROUTE_ADJUSTMENT := 0.25
@@ -151,15 +154,17 @@ $(saida_mbt_OUT)/cts/saida_mbt.odb: $(saida_mbt_OUT)/cts/inputs.sha $(saida_mbt_
 	env $(saida_mbt_BACKEND_ENV) CORNERS=slow $(OPENROAD) $(saida_mbt_OUT)/logs/cts.log $(TOP_FLOW)/cts.tcl
 
 # hold repair with the slow and fast corners, the crossings between core_clk
-# and cfg_clk aside, then with the fast corner alone
+# and cfg_clk aside, then those crossings with the fast corner alone
 $(saida_mbt_OUT)/hold/inputs.sha: FORCE
 	$(call stamp,$(TOP_FLOW)/hold.tcl flow/scripts/open.tcl flow/scripts/checks.tcl flow/scripts/corners.tcl \
-	  flow/scripts/reports.tcl $(saida_mbt_SDC) $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF),$(saida_mbt_BACKEND_ENV))
+	  flow/scripts/reports.tcl $(saida_mbt_SDC) $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF),$(saida_mbt_BACKEND_ENV) \
+	  $(saida_mbt_HOLD_STAGE_BUFFER_PERCENT))
 
 $(saida_mbt_OUT)/hold/saida_mbt.odb: $(saida_mbt_OUT)/hold/inputs.sha $(saida_mbt_OUT)/cts/saida_mbt.odb
-	env $(saida_mbt_BACKEND_ENV) CORNERS='slow fast' HOLD_TO=$(saida_mbt_OUT)/hold/saida_mbt_both.odb \
+	env $(saida_mbt_BACKEND_ENV) HOLD_BUFFER_PERCENT=$(saida_mbt_HOLD_STAGE_BUFFER_PERCENT) CORNERS='slow fast' \
+	  HOLD_TO=$(saida_mbt_OUT)/hold/saida_mbt_both.odb \
 	  $(OPENROAD) $(saida_mbt_OUT)/logs/hold_both.log $(TOP_FLOW)/hold.tcl
-	env $(saida_mbt_BACKEND_ENV) CORNERS=fast HOLD_FROM=$(saida_mbt_OUT)/hold/saida_mbt_both.odb \
+	env $(saida_mbt_BACKEND_ENV) CORNERS=fast HOLD_FROM=$(saida_mbt_OUT)/hold/saida_mbt_both.odb HOLD_CROSSINGS_ONLY=1 \
 	  $(OPENROAD) $(saida_mbt_OUT)/logs/hold.log $(TOP_FLOW)/hold.tcl
 
 # global route, reported at the slow corner

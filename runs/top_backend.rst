@@ -323,24 +323,28 @@ ECO was run.
 Sign-off of top-6
 -----------------
 
-``signoff run signoff/saida_mbt.toml -D stage=final --record -j 7`` on
-top-6's routed database, with slice-8's views, GDS and sign-off run for the
-slices. It was stopped after 57 minutes, with drc at 74 of its 340 windows
-and mutants running, because it would not have ended in the time left; so
-drc, mutants, levels, goals and record gave no verdict and the top has no
-row in ``runs/signoff.csv`` (``runs/reports/top-6_signoff.txt``).
+A first ``signoff run ... --record -j 7`` was stopped after 57 minutes, during
+drc. A second, ``signoff run signoff/saida_mbt.toml -D stage=final --record
+-j 10`` on the same database from a separate checkout of commit ``d791ae6``
+(so that the next build could go on), ran whole in 1 hour 28 minutes, drc
+taking 5,282 s of it, and wrote the top's row of ``runs/signoff.csv``
+(``runs/reports/top-6_signoff.txt``). Its verdict reads FAIL on one item
+only: the pending row ``saida_mbt:record``, which the run itself made
+stale, and which is now removed.
 
-* Passed: lock, size, placement, structure, design, grid, bench, equiv,
-  parasitics, coverage, corners, crossings, macros, power, rtl, gatesim,
-  lvs, routing, ir (0.78% on VDD, 0.56% on VSS), exceptions, constrained
-  and sdc. equiv, rtl and macros failed in top-5.
-* Open on their pending rows: slack (setup -227 ps at SS over 1,927
-  endpoints, -57 ps at TT; hold -15, -60 and -97 ps at SS, TT and FF) and
+* Passed (25): lock, size, design, placement, structure, crossings, grid,
+  equiv, macros, coverage, parasitics, corners, bench, rtl, gatesim, power,
+  routing, lvs, ir (0.78% on VDD, 0.56% on VSS), mutants, exceptions,
+  constrained, sdc, drc and goals.
+* Open on their pending rows: slack (setup -226.8 ps at SS over 1,927
+  endpoints, -57 ps at TT; hold -15, -60 and -97 ps at SS, TT and FF),
   clocks (port register skew 90 ps against 45 ps; clock slew 203 ps at TT
-  on the 16 pins behind one leaf buffer).
-* Failed: electrical, on one output over its capacitance limit (``_35617_``,
-  25.0 fF against 23.04 fF), which had no pending row; slew, 84 pins over the
-  limit at SS against 416 in top-5, was open on its row.
+  on the 16 pins behind one leaf buffer), electrical (84 slew pins at SS and
+  the one capacitance miss) and levels (the slice is OPEN).
+* The worst hold path at FF, from node 0's head registers to a scan input
+  of the control stage of band 1, is 97 ps short because the capture clock
+  runs through four wire buffers that the tree builder's clock net repair
+  put on the clock gates' own tree, 60 to 87 ps each at FF after routing.
 
 Flat timing of the two levels (``make check-flat-timing`` on this run's
 netlist and parasitics and slice-8's): functional setup -226.8 ps at SS and

@@ -6,7 +6,14 @@
 # the fast corner too, so the paths between core_clk and cfg_clk show hold
 # misses that a session with one corner does not; they are left out of the
 # first session's hold repair (and of nothing else). The second session,
-# with the fast corner alone, repairs them and whatever else is left.
+# with the fast corner alone, repairs those crossings and cfg_clk's own
+# paths, whose setup the first session misreads by the same mixing
+# (HOLD_CROSSINGS_ONLY), and leaves core_clk's own: in a first trial of
+# top-7 it also repaired what the first session had left because the slow
+# corner's setup could not spare the delay, and its 3,238 cells put up to
+# 275 ps of hold buffers on the worst setup path at global route. Neither session's exceptions are timing
+# exceptions of the design: they only scope a repair, and sign-off times
+# every path with the SDC alone.
 source [file dirname [info script]]/../scripts/open.tcl
 source [file dirname [info script]]/../scripts/corners.tcl
 source [file dirname [info script]]/../scripts/reports.tcl
@@ -28,6 +35,9 @@ set_propagated_clock [all_clocks]
 if {[llength $corners] > 1} {
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
   set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+}
+if {[info exists ::env(HOLD_CROSSINGS_ONLY)] && $::env(HOLD_CROSSINGS_ONLY)} {
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks core_clk]
 }
 estimate_parasitics -placement
 set before [report_corners "hold before repair ($corners)"]
