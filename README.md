@@ -25,7 +25,14 @@ The specification is `doc/plan.rst`, the port and register reference is
 
 ## Status
 
-The design is **not signed off**, and RTL freeze is not declared.
+The design is **not signed off**.
+
+**RTL freeze** is declared at commit `8528a20`: the RTL under `rtl/` and the
+register file model under `models/` as of that commit are frozen. Each later
+change to them needs a reason from a sign-off report, a review or a failing
+test, named in its commit message. The top's remaining timing misses are
+laid to the clock tree and to hold repair in `runs/top_backend.rst`, not to
+the RTL.
 
 The slice (run slice-8) is routed with no DRC violation, streamed to GDS and
 has a whole `signoff` run on record: SIGNOFF OPEN, 27 checks pass, among them
@@ -73,9 +80,10 @@ What is open, and why (the sign-off misses are also rows of
   (up to 366 ps at FF). The ECO that splits it stopped twice on a pin
   without access point (DRT-1231), so the slice keeps its swaps-only ECO.
 * The top's `levels` check stays open while the slice is open.
-* RTL freeze: the merge nodes' A side (the decision on the upstream head and
-  the ready back into it) and `m_axis_tready` into the export gate are still
-  among the top's misses and may need RTL changes.
+* The merge nodes' A side (the decision on the upstream head and the ready
+  back into it) and `m_axis_tready` into the export gate are among the
+  top's near-critical paths; after RTL freeze, a change there needs a
+  sign-off report that shows them as the cause.
 * Own scripts: the scan shift simulation passes on the routed top-5 with
   slice-7's netlist (`runs/reports/top-5_scan_shift.txt`) and on the placed
   top-6; the targets check passes on slice-7 and top-5
