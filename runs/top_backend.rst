@@ -351,3 +351,83 @@ netlist and parasitics and slice-8's): functional setup -226.8 ps at SS and
 -57.3 ps at TT, hold -39.8 ps at SS and -61.8 ps at TT, the same paths as
 the top's own run; the FF corner and shift mode had not ended when this
 record was written.
+
+Clock gates on the register tree, two-session hold (top-7)
+==========================================================
+
+top-7 is built from top-6's placement (the placed database is unchanged)
+with the clock tree and hold stages of commits ``0648394`` and ``8f9c5fd``,
+on a copy of slice-7's views as top-6 was. What changed, each from a report
+of top-6:
+
+* The tree builder put core_clk's 42 clock gates on a tree of their own,
+  clustered up to 242 um wide and fed by eleven buffers along the band; its
+  clock net repair then hung wire buffers of 60 to 90 ps each (at FF after
+  routing) on the long runs, and the worst hold path of top-6's sign-off
+  (-97 ps at FF) runs through four of them. Each gate now hangs on the
+  input net of the register tree's leaf buffer nearest to it, and the 66
+  buffers of the gates' own tree are taken out.
+* top-6's levelling moved late groups one net up the tree; five leaf buffers
+  in the west then hung on a net driven from 250 um away, whose inputs saw
+  517 ps of slew after routing. Groups are now only padded with delay
+  buffers, up to the 95th percentile of the groups' arrivals.
+* Chains are reordered by leaf clock net after the tree, as in the slice.
+  Since the stitch deals neighbouring flip-flops to the eight chains in
+  turn, this took the hops between leaf nets only from 6,562 to 4,258.
+* Hold repair runs first in a session with both corners, so that it sees
+  the slow corner's setup, with the crossings between core_clk and cfg_clk
+  left out (their hold reads wrong there); a second session with the fast
+  corner alone repairs those crossings and cfg_clk's own paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's own reports, slow corner unless named)
+     - top-6
+     - top-7
+   * - clock tree stage, setup after repair (ps)
+     - -4.6
+     - +5.7 (TNS 0)
+   * - clock tree stage, hold at SS (ps, TNS)
+     - -128.4 (-86,622)
+     - -117.8 (-33,457)
+   * - register clock arrivals at SS (ps)
+     - 652 to 798, spread 145
+     - 765 to 861, spread 96, mean 784
+   * - slices against the registers' mean (ps)
+     - -3.4 to -2.6
+     - +11.3 to +12.5
+   * - clock delay buffers (group padding; slices and cfg_clk)
+     - 21; 45
+     - 768; 107
+   * - hold cells (first session; second)
+     - 8,038 (fast corner alone)
+     - 4,540 (stopped at its 10% bound, RSZ-0060); 332
+   * - hold after the hold stage, FF (ps)
+     - not reported
+     - -24.8 on core_clk's own paths (total -90), +7.8 on the rest
+   * - global route: overflow, setup (ps, TNS), hold (ps)
+     - 0, -237.9 (-154,092), not reported
+     - 0, -200.0 (-51,130), -36.7
+
+A first trial of the hold stage (``runs`` not kept: its second session
+repaired every path at the fast corner) added 2,334 and 3,238 cells and read
+-196.1 ps (TNS -57,378) at global route, so limiting the second session
+changed little. The worst path at global route shows why:
+
+.. code-block:: text
+
+   pending[15] (control bridge) -> g_band[0].u_ctl_stage.issue_data[13]
+   clock tree stage: setup +62.8 ps at SS; hold -20.6 ps at FF from
+   profile_start[33] (cfg_clk), a crossing into the same D input
+   global route:     three HB4xp67 (84, 85, 106 ps at SS) in front of the
+                     D input, -200.0 ps
+
+The crossing's hold is repaired in the fast-corner session, which cannot see
+the slow corner's setup, and the repair puts its delay on the load pin that
+the core_clk path shares. The next change is to keep that session off nets
+whose slow-corner setup slack the first session found short, or to give
+cfg_clk a small lag against core_clk at the balance step so that its
+crossings into core_clk need no delay; neither has run yet.
+
+Detailed routing of top-7 started at 16:05 on thirteen threads.
