@@ -59,5 +59,9 @@ saida_slice_FILL_CELLS := $(foreach flavour,L SL R,FILLER_ASAP7_75t_$(flavour) F
 # repair alone (ECO_FROM=swap ECO_REPAIR=design), it split the one net of
 # fanout 60 over the slew limit and stopped on DRT-1231 again, on a scan
 # enable pin, with the nets of the cells within 2 um and then 5 um of the new
-# buffer rewired (slice-9 attempts).
+# buffer rewired (slice-9 attempts). A third attempt, with a free site on each
+# side of the new buffer and the ECO's retry on DRT-1231, stopped on the same
+# pin, routed through its first pass after that pin's nets were rewired, and
+# stopped again in its third pass on another flip-flop's scan enable pin; it
+# was ended there.
 saida_slice_ECO_SCRIPT := flow/scripts/eco_swap.tcl
