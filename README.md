@@ -84,14 +84,14 @@ What is open, and why (the sign-off misses are also rows of
   back into it) and `m_axis_tready` into the export gate are among the
   top's near-critical paths; after RTL freeze, a change there needs a
   sign-off report that shows them as the cause.
-* Own scripts: the scan shift simulation passes on the routed top-5 with
-  slice-7's netlist (`runs/reports/top-5_scan_shift.txt`) and on the placed
-  top-6; the targets check passes on slice-7 and top-5
-  (`runs/reports/top-5_targets.txt`) and has not run on top-6, whose
-  sign-off run was stopped. Flat timing on slice-8 and top-6 fails in
-  functional mode at SS and TT (setup -226.8 ps, hold -61.8 ps at TT,
-  `runs/reports/top-6_flat_timing.txt`); its FF corner and shift mode did not
-  finish, and the shift hold of -512 ps seen on top-5 is not explained.
+* Own scripts on the recorded runs (slice-8 and top-6): the scan shift
+  simulation passes through all eight chains of the whole engine, 52,789
+  flip-flops (`runs/reports/top-6_scan_shift.txt`); the targets check passes
+  (`runs/reports/top-6_targets.txt`); flat timing fails at every corner in
+  functional mode (setup -226.8 ps at SS, hold -97.4 ps at FF, as sign-off)
+  and in shift mode on hold (-453 ps at SS), where the check itself misreads
+  cfg_clk's latency through the held divider gate
+  (`runs/reports/top-6_flat_timing.txt`); that weakness of the check is open.
 * The slice is about 40% and the top about three times over the plan's size
   estimates (`runs/slice_size.rst`).
 
