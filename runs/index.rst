@@ -149,13 +149,22 @@ and macros over the core).
 
    * - top-6
      - ``10aaf20``, on slice-7's views
-     - detailed route, GDS, sign-off stopped during drc
+     - detailed route, GDS, whole sign-off on record
      - -226.8 (sign-off)
      - -145,479 (flow)
      - -97.4 (sign-off, FF)
      - 0
      - 0 (router)
      - 40,777 cells, 8,038 hold buffers
+   * - top-7
+     - ``8f9c5fd``, on top-6's placement and slice-7's views
+     - detailed route, GDS
+     - -209.2 (flow, extracted)
+     - -58,620 (flow)
+     - -43.1 (flow, SS)
+     - 0
+     - 0 (router)
+     - 38,360 cells, 4,872 hold buffers
 
 Records:
 
@@ -164,5 +173,5 @@ Records:
 * ``top_placement.rst`` (top-1, top-2): the strip floorplan and the merged registers
 * ``slice_backend.rst`` (slice-5 to slice-9): the slice's clock tree,
   routing, ECO, IR drop and whole sign-off runs
-* ``top_backend.rst`` (top-3 to top-6): the top's clock trees, routing,
+* ``top_backend.rst`` (top-3 to top-7): the top's clock trees, routing,
   RTL and scan changes and whole sign-off runs

@@ -410,8 +410,8 @@ of top-6:
      - 0, -237.9 (-154,092), not reported
      - 0, -200.0 (-51,130), -36.7
 
-A first trial of the hold stage (``runs`` not kept: its second session
-repaired every path at the fast corner) added 2,334 and 3,238 cells and read
+A first trial of the hold stage, whose second session repaired every path
+at the fast corner and whose databases were not kept, added 2,334 and 3,238 cells and read
 -196.1 ps (TNS -57,378) at global route, so limiting the second session
 changed little. The worst path at global route shows why:
 
@@ -430,4 +430,34 @@ whose slow-corner setup slack the first session found short, or to give
 cfg_clk a small lag against core_clk at the balance step so that its
 crossings into core_clk need no delay; neither has run yet.
 
-Detailed routing of top-7 started at 16:05 on thirteen threads.
+Detailed routing on thirteen threads took 2 hours 24 minutes (violations
+12,346, 1,991, 1,277, then 4, 2, 2 and 0) and ended with no violation; the
+GDS was streamed with slice-8 merged in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, routed and extracted in the flow
+     - top-6
+     - top-7
+   * - setup WNS / TNS, SS (ps)
+     - -226.8 / -145,479
+     - -209.2 / -58,620
+   * - hold WNS / TNS, SS (ps)
+     - -4.1 / -10.3
+     - -43.1 / -1,750
+   * - mean register clock arrival, SS (ps)
+     - core_clk 718.1, cfg_clk 682.5
+     - core_clk 824.3, cfg_clk 787.5
+   * - pins over the slew limit, SS
+     - 84 at sign-off
+     - 129 in the flow's report, worst a data pin at 391 ps; no clock
+       pin among the worst
+   * - instances
+     - 40,777 cells, 128,390 fill and decap
+     - 38,360 cells, 128,410 fill and decap
+
+top-7 gains 18 ps of worst setup and 60% of the total over top-6, with 40%
+fewer hold cells, and loses 39 ps of hold at SS, the hold that the first
+session left where setup could not spare it. The worst setup paths are still
+those of global route, behind the crossing's hold buffers. No ECO ran.

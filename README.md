@@ -16,7 +16,7 @@ and a bump-fed power grid.
 
 The routed slice (run slice-8): eight bank register files on the east and
 west edges, the two record FIFO register files at the bottom, sample lanes
-in from the north. The routed top (run top-6): the eight slices in a row,
+in from the north. The routed top (run top-7): the eight slices in a row,
 the band of merge nodes, timestamp and control stages below them, and the
 export and register block at the east end.
 
@@ -48,11 +48,21 @@ crossings, macros, ir, power, bench and mutants; slack, clocks, electrical
 and levels are open on their pending rows; the verdict reads FAIL only on
 the pending row for the missing record, which the run itself filled and
 which is now removed (`runs/reports/top-6_signoff.txt`).
+
+Run top-7 rebuilds top-6's clock tree and hold repair on the same placement:
+the clock gates hang on the register tree, groups are padded rather than
+moved, and hold repair sees the slow corner's setup in its first session.
+It is routed with no DRC violation and streamed to GDS; the flow's extracted
+timing reads setup -209.2 ps (TNS -58,620 ps, top-6 -145,479 ps) and hold
+-43.1 ps at SS, with 4,872 hold cells against 8,038 (`runs/top_backend.rst`).
+Its worst paths still carry hold buffers that the fast-corner session put on
+D inputs shared with a cfg_clk crossing.
 The figures below name the run in `runs/` that produced them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | core clock at the SS corner, 5% derates, 27 ps uncertainty | 909 ps | slice: setup +31.3 ps, hold +2.8 ps; top: setup -226.8 ps, hold -15.3 ps (SS) and -97.4 ps (FF); sign-off, extracted | slice-8, top-6 |
+| core clock, the top's flow after routing | 909 ps | setup -209.2 ps, hold -43.1 ps at SS (flow's extraction, not sign-off) | top-7 |
 | samples applied per cycle (engine) | at least 32 | 32 | sign-off bench on top-6's RTL (`--only lock,design,bench,coverage`) |
 | sample to export record, no contention | at most 20 cycles | 16 | sign-off bench on top-6's RTL |
 | slice utilization | 52% | 53.4% routed | slice-8 |
@@ -61,7 +71,7 @@ The figures below name the run in `runs/` that produced them.
 | static IR drop, 1.25 x burst-storm power | 3% (1.8% top, 0.6% slice) | slice 0.40% VDD, 0.41% VSS; top 0.78% VDD, 0.56% VSS | slice-8, top-6 |
 | slice power, SS, burst-storm activity | | 28.7 mW | slice-8 |
 | slice instances | about 24,000 | 35,746 (34,025 cells, 1,711 taps, 10 macros) | slice-8 |
-| top instances | about 12,000 | 31,396 placed cells, 40,777 routed (8,038 of them hold buffers) | top-6 |
+| top instances | about 12,000 | 31,396 placed cells, 40,777 routed (8,038 of them hold buffers); 38,360 routed (4,872 hold buffers) | top-6; top-7 |
 
 What is open, and why (the sign-off misses are also rows of
 `signoff/pending`):
