@@ -461,3 +461,41 @@ top-7 gains 18 ps of worst setup and 60% of the total over top-6, with 40%
 fewer hold cells, and loses 39 ps of hold at SS, the hold that the first
 session left where setup could not spare it. The worst setup paths are still
 those of global route, behind the crossing's hold buffers. No ECO ran.
+
+Sign-off of top-7, stopped
+--------------------------
+
+``signoff run signoff/saida_mbt.toml -D stage=final --record -j 14`` on
+top-7's routed database, with slice-8's views and GDS, was stopped at the
+session's landing time, before drc, clocks, lvs and the record had ended,
+so top-6 stays the top's run on record and nothing of this run was written
+to ``runs/signoff.csv`` (``runs/reports/top-7_signoff_stopped.txt``). What it
+gave before it was stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - top-6 (on record)
+     - top-7 (stopped run)
+   * - setup at SS: WNS, endpoints missing, total
+     - -226.8 ps, 1,927, -145.8 ns
+     - -209.2 ps, 1,289, -58.7 ns
+   * - setup at TT
+     - -57.3 ps
+     - -7.9 ps (one endpoint)
+   * - hold at SS, TT, FF
+     - -15.3, -59.7, -97.4 ps
+     - -50.7, -53.5, -61.6 ps
+   * - pins over the slew limit at SS; worst
+     - 84; 517 ps on leaf buffer inputs
+     - 123; 391 ps on a data pin, no clock pin
+   * - capacitance
+     - ``_35617_/Y`` 25.0 fF
+     - ``_35630_/Y`` 23.7 fF (limit 23.04)
+
+Passed before the stop: lock, size, design, placement, structure, crossings,
+bench, coverage, equiv, grid, macros, parasitics, corners, gatesim, rtl and
+power. The worst hold at every corner is now from slice 1's
+``rec_horizon`` outputs into node 1's input buffer, since the slices came
+12 ps after the registers' mean once setup repair had moved it.

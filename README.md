@@ -56,7 +56,11 @@ It is routed with no DRC violation and streamed to GDS; the flow's extracted
 timing reads setup -209.2 ps (TNS -58,620 ps, top-6 -145,479 ps) and hold
 -43.1 ps at SS, with 4,872 hold cells against 8,038 (`runs/top_backend.rst`).
 Its worst paths still carry hold buffers that the fast-corner session put on
-D inputs shared with a cfg_clk crossing.
+D inputs shared with a cfg_clk crossing. A whole sign-off run of top-7 was
+stopped at the landing time before drc ended; up to then it read setup
+-209.2 ps at SS over 1,289 endpoints and -7.9 ps at TT, hold -61.6 ps at FF,
+and 123 slew pins, none on a clock pin (`runs/top_backend.rst`); top-6 stays
+the top's run on record.
 The figures below name the run in `runs/` that produced them.
 
 | Target | Limit | Measured | Run |
