@@ -467,7 +467,8 @@ Sign-off of top-7, stopped
 
 ``signoff run signoff/saida_mbt.toml -D stage=final --record -j 14`` on
 top-7's routed database, with slice-8's views and GDS, was stopped at the
-session's landing time, before drc, clocks, lvs and the record had ended,
+session's landing time after 26 minutes, before drc, lvs, clocks and the
+record had ended,
 so top-6 stays the top's run on record and nothing of this run was written
 to ``runs/signoff.csv`` (``runs/reports/top-7_signoff_stopped.txt``). What it
 gave before it was stopped:
@@ -495,7 +496,7 @@ gave before it was stopped:
      - ``_35630_/Y`` 23.7 fF (limit 23.04)
 
 Passed before the stop: lock, size, design, placement, structure, crossings,
-bench, coverage, equiv, grid, macros, parasitics, corners, gatesim, rtl and
-power. The worst hold at every corner is now from slice 1's
+bench, coverage, equiv, grid, macros, parasitics, corners, gatesim, rtl,
+power, mutants, routing and ir. The worst hold at every corner is now from slice 1's
 ``rec_horizon`` outputs into node 1's input buffer, since the slices came
 12 ps after the registers' mean once setup repair had moved it.
