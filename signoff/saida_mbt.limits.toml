@@ -78,3 +78,7 @@ min = 32.0
 [[goal]]
 figure = "bench_record_latency_cycles"
 max = 20.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 157558.0                 # the 7:1 strip, 1,050.048 x 150.048 um

@@ -30,3 +30,7 @@ uncertainty_ns = [0.010, 0.027]
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 4.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 14501.0                  # the outline at 52% utilization, 120.96 x 119.88 um
