@@ -32,6 +32,8 @@ saida_slice_SIGNAL_LAYERS := M2-M6
 saida_slice_CLOCK_LAYERS := M4-M6
 saida_slice_PLACE_DENSITY := 0.62
 saida_slice_MODIFY_LOOP := *g_bank*
+# nets above this fanout are split at placement and after the tree
+saida_slice_MAX_FANOUT := 24
 
 # clock tree
 saida_slice_CTS_BUFFERS := BUFx12_ASAP7_75t_L

@@ -137,7 +137,7 @@ if {$intruders} {
   pass "macro keep-outs clear"
 }
 
-# pin sides and layers: lanes and clock north, the rest south, none above M6
+# pin sides and layers: lanes north, the rest south, none above M6
 set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
 set wrong_side 0
 foreach bterm [$block getBTerms] {
@@ -152,7 +152,7 @@ foreach bterm [$block getBTerms] {
     }
     continue
   }
-  set north [expr {[string match smp_* $name] || $name eq "core_clk"}]
+  set north [string match smp_* $name]
   foreach pin [$bterm getBPins] {
     set box [$pin getBBox]
     foreach shape [$pin getBoxes] {

@@ -243,6 +243,9 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 check_constraints
+if {$::env(MAX_FANOUT) ne ""} {
+  set_max_fanout $::env(MAX_FANOUT) [current_design]
+}
 estimate_parasitics -placement
 set before [report_corners "cts before repair"]
 puts $before

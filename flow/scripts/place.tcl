@@ -12,7 +12,13 @@ set_dont_use $::env(DONT_USE)
 
 # electrical repair; scan_en and test_mode switch in the shift mode, so their
 # nets are repaired too
+# High-fanout nets are split here, ahead of the tree. One net of fanout 60,
+# 27 um across, read up to 366 ps of slew after routing (slice-8) where the
+# placement estimate had passed it, most of it from the wire's resistance.
 estimate_parasitics -placement
+if {$::env(MAX_FANOUT) ne ""} {
+  set_max_fanout $::env(MAX_FANOUT) [current_design]
+}
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_design

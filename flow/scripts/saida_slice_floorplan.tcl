@@ -129,8 +129,8 @@ tapcell -distance $::env(TAP_DISTANCE) \
 source [file dirname [info script]]/${design}_pdn.tcl
 
 # pins
-# lanes on the north edge above their logic, the clock in the middle; the
-# band's signals on the south edge, records on each side of the FIFO macros
+# lanes on the north edge above their logic; the band's signals on the
+# south edge, records on each side of the FIFO macros
 set span_left [expr {$core_left + $macro_width + $halo}]
 set span_right [expr {$core_right - $macro_width - $halo}]
 set lane_width [expr {($span_right - $span_left) / 4.0}]
@@ -147,8 +147,6 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set_io_pin_constraint -region [format "top:%.3f-%.3f" $from $to] -pin_names $names
   set_io_pin_constraint -group -order -pin_names $names
 }
-place_pin -pin_name core_clk -layer M5 -location [list [expr {$middle + 0.012}] $die_height] \
-  -pin_size {0.024 0.4} -force_to_die_boundary
 
 proc bus {name width} {
   set names {}
@@ -168,6 +166,13 @@ set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $span_left $fifo_left] 
 set_io_pin_constraint -group -order -pin_names $west_pins
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $fifo_right $span_right] -pin_names $east_pins
 set_io_pin_constraint -group -order -pin_names $east_pins
+
+# The clock enters on the south edge at the FIFO macros' seam, facing the
+# top's clock spine in the band. Its M5 feed runs up over the macros, which
+# block only M1 to M4.
+place_pin -pin_name core_clk -layer M5 -location [list [expr {$middle + 0.012}] 0] \
+  -pin_size {0.024 0.4} -force_to_die_boundary
+
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # checks
