@@ -19,7 +19,7 @@ master samples and drives the ``s_axil_*`` signals on those edges.
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each domain
 is reset while its input is low and for two edges of its clock after the input
 rises. A reset of both domains together is a power-on reset and must be applied
-at power-on, with ``core_clk`` running, for at least 8 core cycles.
+at power-on, with ``core_clk`` running, for at least 10 core cycles.
 
 .. list-table:: Effect of a reset
    :header-rows: 1
@@ -34,7 +34,7 @@ at power-on, with ``core_clk`` running, for at least 8 core cycles.
        again, and then ``smp_ready`` rises (at most 200 core cycles after
        the reset ends).
      - Not disturbed. An operation that needs the core domain and is in flight
-       ends with SLVERR. New ones wait until ``smp_ready`` is high.
+       ends with SLVERR. New ones wait until ``STATUS`` bit 0 is set again.
    * - ``cfg_rst_n`` alone
      - Not disturbed. Sample processing and export go on.
      - The AXI4-Lite slave returns to idle and drops any operation in
@@ -43,6 +43,11 @@ at power-on, with ``core_clk`` running, for at least 8 core cycles.
      - As for a core reset alone, but every queue returns to profile 0.
      - As for a cfg reset alone, and the profile table returns to its reset
        values.
+
+Every slice clears its queues' profiles when ``cfg_rst_n`` rises no earlier
+than ``core_rst_n`` falls and falls at least 10 core cycles before
+``core_rst_n`` rises. With less overlap each slice can either keep or clear
+them.
 
 While a domain is in reset its ready and valid outputs are low: ``smp_ready``
 and ``m_axis_tvalid`` in the core domain, and ``s_axil_awready``,
@@ -192,7 +197,7 @@ at a rising edge of ``core_clk``. There is no backpressure. Samples offered
 while ``smp_ready`` is low are ignored. ``smp_queue`` and ``smp_depth`` are
 not looked at when ``smp_valid`` is low.
 
-The time of a sample is the ``ts_value`` presented in the same cycle.
+The time of a sample is the ``ts_value`` presented three cycles before it.
 ``ts_value`` must never step back and must advance by at most 2^15 in one
 cycle. It may wrap from 2^48-1 to 0. All time comparisons are modular: time
 ``a`` is earlier than ``b`` when bit 47 of ``(a - b) mod 2^48`` is set, so two
@@ -235,9 +240,11 @@ bank does not take is appended to the buffer, which holds
 dropped with all of its samples and counted in ``UPDATES_DROPPED``. Updates
 to one queue are applied in the order their samples were presented.
 
-An update that waits ``k`` cycles in its buffer is applied with the time of
-``ts_value`` presented ``k`` cycles after its samples. Every time in a record
-is taken this way.
+An update whose samples were presented in cycle ``n`` and that waits ``k``
+cycles in its buffer is applied with the time of the ``ts_value`` presented in
+cycle ``n-3+k``. Every time in a record is taken this way, so a record's
+``end_time`` is the ``ts_value`` of three cycles before the sample that ended
+the burst when its update waited in no buffer.
 
 Records
 -------
@@ -322,7 +329,8 @@ registers give SLVERR; such reads return 0. Responses are OKAY (0) or SLVERR
      - ``STATUS``
      - RO
      - 0
-     - bit 0: ``smp_ready``
+     - bit 0: the core domain is ready. It rises 8 core cycles before
+       ``smp_ready`` and is cleared by a core reset.
    * - ``0x0008``
      - ``RECORDS_EXPORTED``
      - RO
@@ -375,9 +383,9 @@ table at once and is then sent to every slice; its response comes when all
 slices hold the new value. A profile write while the core domain is not ready is
 answered OKAY at once, and the table is sent to the slices when the core
 domain is ready again. The slice counters and ``QUEUE_PROFILE`` need the
-core domain: while ``smp_ready`` is low such an operation waits, and if a core
-reset starts while it is in flight it ends with SLVERR, having taken effect or
-not.
+core domain: while ``STATUS`` bit 0 is low such an operation waits, and if a
+core reset starts while it is in flight it ends with SLVERR, having taken
+effect or not.
 
 Where requests meet
 -------------------

@@ -123,11 +123,14 @@ Slice pipeline
      - 64 entries in two macros (record bits 63:0 and 127:64), bypassed when
        empty, and the output register
 
-Cycle ``n`` is the cycle in which the samples are presented. The timestamp
-reaches stage 5 with the same delay, so an update that waits in no buffer is
-stamped with the ``ts_value`` of cycle ``n``. An update that waits ``k``
-cycles is stamped with that of cycle ``n+k``. Because every time is taken in
-stage 5, each slice's records leave in end-time order by construction.
+Cycle ``n`` is the cycle in which the samples are presented. Stage 5 takes
+its time from the slice's ``ts_value`` port of cycle ``n+2``, through two
+registers in the slice. The port is five cycles behind the top's
+``ts_value`` pins (Timestamp pipeline), so an update that waits in no buffer
+is stamped with the top's ``ts_value`` of cycle ``n-3``. An update that waits
+``k`` cycles is stamped with that of cycle ``n-3+k``. Because every time is
+taken in stage 5, each slice's records leave in end-time order by
+construction.
 
 Lane merge
 ~~~~~~~~~~
@@ -290,7 +293,9 @@ Reset of a slice
 After ``core_rst_n`` (synchronous at the slice) rises, the slice rewrites rows
 0 to 63 of all eight banks through the bank pipelines, keeping each word's
 profile unless ``ctl_clear_all`` is high. This takes 66 cycles. Then
-``sts_ready`` rises. Banks have no reset, so this rewrite is also what clears
+``sts_ready`` rises. Counting the first cycle with ``core_rst_n`` high as
+cycle 0, the slice reads ``ctl_clear_all`` in cycles 1 to 64, so it must be
+steady over them. Banks have no reset, so this rewrite is also what clears
 them at power-on. The collision buffers, record queue, FIFO pointers, counters
 and the profile copy (start 0xFFFFF, end 0) are reset.
 
@@ -324,7 +329,7 @@ Slice ports
      - in
      - 48
      - south
-     - the chip timestamp, two cycles behind the top's pins
+     - the chip timestamp, five cycles behind the top's pins
    * - ``ctl_accept``
      - in
      - 1
@@ -399,24 +404,154 @@ The top issues one operation at a time with a one-cycle ``ctl_valid``.
 
 Counters are 0 ``SAMPLES_APPLIED``, 1 ``UPDATES_DROPPED``, 2
 ``RECORDS_DROPPED`` and 3 ``RECORDS_MADE``. Outputs ``sts_done`` and
-``sts_rdata`` are 0 when the slice has no response, so the top ORs them.
+``sts_rdata`` are 0 when the slice has no response, so the top's status chain
+ORs them.
 
 Top
 ---
 
-``saida_ts_pipe`` registers ``ts_value`` at the west pins and delivers all 48
-bits to every slice two cycles later, with equal latency, through registers
-placed under each slice. Every record and every merge compare uses full chip
-time.
+The top's control and timestamp paths are registered along the band. A
+control hop spans one slice pitch (124.416 um) and a timestamp hop at most
+two (248.832 um).
 
-``saida_ctl_bridge`` carries AXI4-Lite operations from the ``cfg_clk``
-registers to the slices over the shared control bus, runs the profile resend
-after a core reset, and drives ``smp_ready``. After a core reset it waits for
-``sts_ready`` of all slices, sends the 16 profiles, and then raises
-``smp_ready`` and ``ctl_accept``. It holds new operations that need the core
-domain while ``smp_ready`` is low, and ends one in flight with SLVERR when a
-core reset starts. It records whether the configuration domain was in reset
-during the core reset and drives ``ctl_clear_all`` from that.
+Timestamp pipeline
+~~~~~~~~~~~~~~~~~~
+
+``saida_ts_pipe`` registers ``ts_value`` at the west pins and delivers all 48
+bits to every slice five cycles later. The slices are taken in four pairs. A
+forward chain runs from the pin register to one register at the west end of
+each of pairs 1 to 3. Each pair delays its tap by the registers that equalise
+the latency, and each slice has its own last register, which drives its
+``ts_value`` port. Every slice therefore sees the pin register, three
+registers of the chain or of its pair's delay, and its own register. The
+pipeline holds 18 registers of 48 bits (864 flip-flops).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Slices
+     - Tap
+     - Delay registers
+   * - 0
+     - 0, 1
+     - pin register
+     - 3
+   * - 1
+     - 2, 3
+     - chain register under slice 2
+     - 2
+   * - 2
+     - 4, 5
+     - chain register under slice 4
+     - 1
+   * - 3
+     - 6, 7
+     - chain register under slice 6
+     - 0
+
+Every record and every merge compare uses full chip time. The stamps and the
+horizons of all slices come from the same five-cycle pipeline, so the merge
+decisions and the lane-to-export latency do not depend on its length. Only
+the relation between a record's times and the top's ``ts_value`` pins moves
+with it (Slice pipeline).
+
+Control chain
+~~~~~~~~~~~~~
+
+``saida_ctl_bridge`` carries AXI4-Lite operations from the configuration
+registers to the slices, runs the profile resend after a core reset and
+drives ``smp_ready``. It issues one operation at a time from its issue
+registers (``issue_valid``, ``issue_op``, ``issue_slice``, ``issue_addr``,
+``issue_data``) into a chain of eight ``saida_ctl_stage``, one in the band
+under each slice, running from east to west. The stage under slice 7 takes
+the issue registers, the bridge's ``ready`` as accept and its ``clear_all``.
+The stage under slice ``k`` (0 to 6) takes the same seven fields from the
+registers of the stage under slice ``k+1``: valid, op, slice number, address,
+data, accept and ``clear_all``. These registers drive both the stage's own
+slice and the next stage, so every hop is one slice pitch and one cycle, and
+slice ``k`` sees an operation on its ``ctl_*`` ports ``8-k`` cycles after
+the bridge's issue register.
+
+Each stage registers its own ``ctl_sel`` from the incoming op and slice
+number, high for op 0 or when the slice number equals ``k``. The payload
+registers load only with an incoming valid. Valid and accept are reset by the
+stage's reset copy, while ``clear_all`` has no reset because it must hold its
+value across the reset release. The stage under slice 0 forwards nothing and
+has no slice number register. A stage holds 90 flip-flops, and the stage
+under slice ``k`` (1 to 7) holds ``3+k`` more for the slice number and the
+accept delay below, 769 for the eight.
+
+Accept takes the same hops, and the stage under slice ``k`` adds ``k`` more
+registers of it ahead of the slice's ``ctl_accept``. Every slice's
+``ctl_accept`` therefore rises eight cycles after the bridge's ``ready``, and
+the bridge delays ``smp_ready`` by the same eight cycles. Outside a core
+reset ``ctl_accept`` of every slice equals ``smp_ready`` in every cycle, so a
+sample offered with ``smp_ready`` high is taken by its slice and one offered
+with it low is ignored.
+
+The status returns on a chain from west to east. The stage under slice ``k``
+registers ``sts_ready`` of its slice ANDed with the registered ready of the
+stage under slice ``k-1``, and ``sts_done`` and ``sts_rdata`` ORed with that
+stage's registered done and read data. The stage under slice 0 registers its
+own slice's status alone, and the bridge registers the outputs of the stage
+under slice 7. Only the addressed slice answers and only one operation is in
+flight, so the OR carries exactly one response. It reaches the bridge's
+register ``9-k`` cycles after ``sts_done`` of slice ``k``.
+
+A queue or counter operation is issued when the previous one has returned.
+Profile writes go to every slice and have no response. Slice 0 holds a new
+profile from the tenth cycle after the bridge's issue register (eight hops,
+the slice's command register and its profile copy), so the bridge starts a
+settle count of 10 with each profile it issues. It acknowledges a profile
+write, or ends the resend, only when the count has run out.
+
+After a core reset the bridge waits for the ready chain, sends the 16
+profiles, waits for the settle count and sets ``ready``. ``ready`` goes to
+the configuration registers at once (``STATUS`` bit 0, and the condition for
+operations that need the core domain) and reaches ``smp_ready`` and every
+slice eight cycles later. The bridge holds new operations that need the core
+domain while ``ready`` is low, and ends one in flight with SLVERR when a core
+reset starts. It records whether the configuration domain was in reset
+during the core reset and drives ``clear_all`` from that.
+
+``clear_all`` passes eight stage registers to slice 0, which reads it from
+its cycle 1 (Reset of a slice), three core edges after the first edge at
+which the top's ``core_rst_n`` is high. The bridge must therefore have set
+it by the fifth edge before that edge. It sets it at most five edges after the first
+edge at which ``cfg_rst_n`` is low: three for the two-stage ``cfg_clk``
+synchronizer at half rate, one for the copy of ``cfg_run`` and one for its
+own register. A reset clears the queues' profiles at every slice only when
+``cfg_rst_n`` falls at least 10 core cycles before ``core_rst_n`` rises,
+which is the interface's limit.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+A path from a ``cfg_clk`` register to a ``core_clk`` register has its hold
+check at the shared edge, where the gated ``cfg_clk`` arrives late. Every
+``cfg_clk`` signal that ``core_clk`` logic reads is therefore first taken into
+a ``core_clk`` register that loads in every cycle, with no logic between the
+two registers, and these copies are placed next to the AXI4-Lite registers.
+They hold ``req``, ``req_op``, ``req_slice``, ``req_addr``, ``req_data``, the
+16 start and 16 end thresholds (640 bits) and ``cfg_run``, whose copy is the
+bridge's ``cfg_in_reset``, 660 flip-flops in all. The bridge reads only the
+copies. Each crossing is then a short register-to-register path, and any hold
+delay that it needs goes on the copy's D input, which no ``core_clk`` path
+shares. Signals from ``core_clk`` to ``cfg_clk`` (``ack``, ``ack_error``,
+``ack_rdata``, ``core_ready``, ``records_exported`` and ``core_in_reset``)
+are read by ``cfg_clk`` logic directly.
+
+The request handshake holds with the extra core cycle on ``req``. The
+AXI4-Lite side raises ``req`` only while ``ack`` is low and drops it when it
+sees ``ack``. The bridge sets ``ack`` only for a request that it has taken
+from the copy of ``req``, and clears ``ack`` and its taken flag in the cycle
+after the copy of ``req`` is low, two core cycles after ``req`` falls. The
+earliest next request rises three ``cfg_clk`` cycles after ``req`` falls
+(response, idle, request), so a stale ``ack`` is never taken for it. The
+operation's fields and a new threshold are written at the ``cfg_clk`` edge
+that starts the operation, at least one ``cfg_clk`` cycle before ``req``
+rises, so their copies hold the new values before the copy of ``req`` rises.
 
 Merge chain
 ~~~~~~~~~~~
@@ -510,6 +645,64 @@ reach their node, through its input buffer, but cross fewer nodes, so the
 path from slice 0 stays the longest. The testbench measures 16 cycles (run
 ``test=latency``).
 
+Control path
+~~~~~~~~~~~~
+
+The control latencies follow from the chain (Control chain). Cycle counts
+are in core cycles from the cycle in which the bridge's ``issue_valid`` is
+high, for an operation on slice ``k`` while the bridge has no other work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+   * - issue register to ``ctl_valid``, ``ctl_sel`` and the payload of slice
+       ``k``
+     - 8-k
+   * - issue register to every slice holding a new profile (settle count)
+     - 10
+   * - ``sts_done`` of slice ``k`` to the bridge's done register
+     - 9-k
+   * - counter read, issue register to ``ack``
+     - 20-2k
+   * - queue read or write, issue register to ``ack``
+     - 22-2k
+   * - bridge's ``ready`` to ``smp_ready`` and every slice's ``ctl_accept``
+     - 8
+   * - first cycle after the slices leave reset to ``smp_ready``, with no
+       AXI4-Lite traffic
+     - 111
+
+After a core reset the slices' ``sts_ready`` rises in cycle 66 and reaches
+the bridge's register through the ready chain in cycle 75. The resend puts
+the 16 profiles into the issue register in cycles 77 to 92, the last settle
+count runs out in cycle 102, ``ready`` is set in cycle 103 and ``smp_ready``
+rises eight cycles later.
+
+At the AXI4-Lite port an operation that needs the core domain spends two
+``cfg_clk`` cycles from its address handshake to ``req``, and the bridge
+sees ``req`` one core cycle later through its copy. The AXI4-Lite side takes
+``ack`` at the first ``cfg_clk`` edge after it rises and offers the response
+from that edge. The copy of ``req`` costs one ``cfg_clk`` cycle of a queue or
+counter operation, and the chain ``7-k`` more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - ``cfg_clk`` cycles from the address handshake to ``bvalid`` or ``rvalid``
+   * - ``PROFILE_START`` or ``PROFILE_END`` write
+     - 10
+   * - ``QUEUE_PROFILE`` write or read, slice ``k``
+     - 15-k
+   * - counter read, slice ``k``
+     - 14-k
+   * - ``ID``, ``STATUS``, ``RECORDS_EXPORTED`` or profile read
+     - 1
+
+For a write the handshake is the later of the address and data handshakes.
+
 Timing budgets
 --------------
 
@@ -556,8 +749,9 @@ Floorplan
 
 The die is 1,050.048 x 150.048 um, 21 by 3 bump pitches. The slices stand in
 one row along the north edge, west to east, and a band below them runs the
-full width. An east region holds the export, the AXI4-Lite registers, the
-control bridge and the divider next to the east pins.
+full width. An east region holds the export, the AXI4-Lite registers and
+their ``core_clk`` copies, the control bridge and the divider next to the
+east pins.
 
 The slice outline follows from its cells at the 52% utilization (cells, taps
 and macros over the core). The first placed slice holds 4,950 um2 of cells,
@@ -578,13 +772,23 @@ every slice origin lies on the M7 grid, so all eight slices meet the same M7
 straps at the same offsets. The floorplan script fails otherwise. The east
 region starts at x = 998.8 um and is 51 um wide.
 
-About 330 wires cross any point of the band: one record stream (128 data, 48
-horizon, valid and ready), 48 timestamp bits, about 90 control bus wires and
-16 scan wires. Taking 40% of the M4 tracks (20.8 per um) and of the M6 tracks
-left by the straps (0.87 x 15.6 per um) for them gives a band of at least
-330 / (0.4 x (20.8 + 13.6)) = 24 um. The band between the slice row and the
-south core edge is 94 rows (25.4 um). A strip of six rows along the north
-edge holds the lanes' port buffers.
+The band holds, under each slice, the slice's control stage, its timestamp
+register and its merge node. The timestamp's pin register stands at the west
+edge, its chain registers at the west ends of slices 2, 4 and 6, and each
+pair's delay registers under the pair.
+
+The wires that cross a point of the band are one record stream (128 data, 48
+horizon, a 3-bit slice number, valid and ready, 181 wires), 48 timestamp
+bits, 91 control wires (57 forward on the control chain and 34 on the status
+chain) and 16 scan wires, 336 in all. Under each of pairs 0 to 2 the pair's
+tap runs beside the forward timestamp chain between the pair's two slice
+registers, for about one slice pitch, and 384 wires cross there. Taking 40%
+of the M4 tracks (20.8 per um) and of the M6 tracks left by the straps (0.87
+x 15.6 per um) for 336 wires gives a band of at least 336 / (0.4 x (20.8 +
+13.6)) = 24.4 um. The band between the slice row and the south core edge is
+94 rows (25.4 um), and its 874 tracks carry the 384 wires under pairs 0 to 2
+at 44%. A strip of six rows along the north edge holds the lanes' port
+buffers.
 
 Power grid and bumps
 --------------------
