@@ -5,7 +5,9 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row below gives the failing case, its severity, what changed
 in the plan and the testbench run or flow run that covers it. Testbench runs
 are named by their plusargs (``test=order`` and so on). Rows 15 to 18 come from
-a second reading of the plan.
+a second reading of the plan. Rows 19 to 24 come from a reading of the change
+that registers the control bus, its status and the timestamp along the band
+and takes the configuration signals into ``core_clk`` copies.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +148,99 @@ a second reading of the plan.
      - A merged update acts as the largest depth and then the last depth, so
        this case gives one record of duration 0 and peak 1,500.
      - ``test=merge``
+   * - 19
+     - A control stage resets only valid and accept. With ``core_rst_n`` low
+       for one cycle, the stages and slices see a single reset edge, so every
+       stage's ready register loads its slice's ready from before the reset
+       and is high in the slices' cycle 0. The bridge takes that as the ready
+       chain in cycle 1, resends in cycles 3 to 18 and raises ``smp_ready`` in
+       cycle 37. The rewrite holds every bank until cycle 63, so most updates
+       of the samples of cycles 37 to 60 are dropped.
+     - serious
+     - The stage's reset copy also resets the ready and done registers of the
+       status chain, and the plan lists them beside valid and accept.
+     - ``test=core_reset`` (a one-cycle pulse under the incast pattern:
+       ``smp_ready`` rises 113 cycles after the first edge with ``core_rst_n``
+       high, and no update is dropped)
+   * - 20
+     - A ``PROFILE_START[2]`` write comes after a core reset while the resend
+       is under way, after profile 2 went out in cycle 79. The interface
+       answers it OKAY at once and sends the table when the core domain is
+       ready again. The plan sends nothing after ``ready`` is set and
+       acknowledges a profile write only when its settle count has run out.
+       Built to the interface, the slices keep the old threshold after the
+       OKAY and after ``smp_ready`` rises.
+     - serious
+     - A profile write taken after the reset ends and before ``ready`` marks
+       its profile to be sent again. The resend ends only when no profile is
+       marked and the settle count has run out, and the write is answered
+       then. Only a write taken while the bridge is in reset is answered at
+       once, because the resend carries the whole table. The interface says
+       this. One such write delays ``smp_ready`` by at most 11 cycles.
+     - ``test=core_reset`` (a profile write during the resend, then samples
+       checked against the new threshold)
+   * - 21
+     - With ``cfg_rst_n`` held low, ``core_rst_n`` low for 3 cycles meets both
+       conditions of the interface. The bridge records the cfg reset only
+       from its own first reset edge, which is 5 edges too late for slice 0,
+       so slice 0 keeps the profiles of rows 0 to 4 and slices 1 to 4 of
+       fewer rows. With ``cfg_rst_n`` rising in the cycle in which
+       ``core_rst_n`` falls, the queues are cleared with no cycle to spare and
+       the profile table is never reset, because ``cfg_run`` is high again
+       before any ``cfg_clk`` edge sees ``core_in_reset``.
+     - serious
+     - The interface states three bounds, which the plan derives with one
+       cycle added for a synchronizer that takes its input an edge late.
+       ``core_rst_n`` is low for at least 9 core cycles, and ``cfg_rst_n``
+       falls at least 11 core cycles before ``core_rst_n`` rises and rises at
+       least 3 core cycles after ``core_rst_n`` falls. The bounds hold for the
+       queues and the profile table alike, and the power-on minimum becomes
+       11 core cycles.
+     - ``test=reset_overlap``, new (each bound met exactly, then every queue
+       at profile 0 and the table at its reset values)
+   * - 22
+     - ``cfg_rst_n`` falls 4 core cycles before ``core_rst_n`` rises.
+       ``clear_all`` reaches slice 0 in its cycle 6 or 7, during the rewrite,
+       so slice 0 keeps the profiles of its first five or six rows and clears
+       the rest. The interface says that with less overlap each slice either
+       keeps or clears them.
+     - minor
+     - The slice loads ``ctl_clear_all`` into its register in cycle 1 only and
+       uses that value for all 64 rows. The plan says so in place of "steady
+       over cycles 1 to 64", and the interface says that with less overlap the
+       profile table and every slice keep or clear independently.
+     - ``test=reset_overlap`` (bounds missed by a few cycles, every slice read
+       back all kept or all cleared)
+   * - 23
+     - Under slice 1 the plan counts 384 wires. It leaves out the eight scan
+       links from slice to slice (its 16 are the top's segment out and back),
+       ``scan_en``, ``test_mode`` and at least two reset nets, so 396 cross
+       there. That is 45% of the band's 874 tracks against the 40% that its
+       height is derived from, and by that rule pairs 0 to 2 need 28.8 um
+       where 25.4 um are available.
+     - minor
+     - Each slice gets its own delay registers (3, 3, 2, 2, 1, 1, 0 and 0 for
+       slices 0 to 7), tapped from the forward chain under its own pins, so
+       one timestamp bus runs along the band. This adds 288 flip-flops (1,152
+       in the pipeline). The band is counted at 348 wires at every cut, which
+       needs 25.3 um or 94 rows, and the floorplan script's band minimum
+       follows that count.
+     - global route of the top (no overflow, band usage under slices 0 to 5)
+   * - 24
+     - ``cfg_run`` reaches the divider's toggle register and the enable of its
+       clock gate, both on ``core_clk``, without a copy, although the plan
+       copies every ``cfg_clk`` signal that ``core_clk`` logic reads and
+       counts 660 copies without it. The reason given is also reversed. A late
+       ``cfg_clk`` adds hold margin to paths into ``core_clk`` and takes it
+       from the 68 bits read directly the other way (``ack``, ``ack_error``,
+       ``ack_rdata``, ``core_ready``, ``records_exported`` and
+       ``core_in_reset``).
+     - minor
+     - The divider takes its hold from ``cfg_in_reset`` and ``core_run``,
+       which moves the full-rate ``cfg_clk`` by one core cycle and leaves the
+       reset bounds as they are. The plan gives the copies' reason as a short
+       setup path whose hold delay no ``core_clk`` path shares, and places the
+       hold delay of the 68 bits on their branches into the ``cfg_clk``
+       registers.
+     - the top's hold at the fast corner on the crossings in both directions,
+       ``test=power_on``
