@@ -1,0 +1,600 @@
+Saida-MBT integration
+=====================
+
+``saida_mbt`` is a strip of 1,050.048 x 150.048 um, 21 by 3 bump pitches,
+placed between the egress scheduler to the north and the packet buffer to
+the south. Its eight ``saida_slice`` partitions stand in one row along the
+north edge, and the band below them and the east region hold the top's own
+logic. Sample lanes enter on the north edge, the timestamp, resets and scan
+inputs on the west edge, and the export, AXI4-Lite and scan outputs leave on
+the east edge. The south edge carries no signals. The block takes one clock
+(``core_clk``), makes ``cfg_clk`` from it and takes two asynchronous resets.
+Its supply comes only from bumps that land on its M9 grid. Signals are
+routed on M2 to M7 at the top and on M2 to M6 inside the slices, and M8 and
+M9 carry power only.
+
+The layout described here is the top of run top-7, routed and streamed to
+GDS with the layout of slice-8 merged in. The top's sign-off run on record is
+top-6's, because the sign-off run of top-7 was stopped before it ended. The
+next run feeds the slices and the band from one clock spine along the band,
+moves the slice's clock pin to its south edge and registers the timestamp
+and control bus along the band, so the insertion delays, the slice pins and
+the clock figures given below will change with it.
+
+Pins
+----
+
+Signal pins on the north edge are on M5 (0.024 x 0.2 um), those on the west
+and east edges on M4 (0.084 x 0.024 um). Adjacent pins are at least 0.096 um
+apart. Positions are pin centres in die coordinates, with the origin at the
+lower left corner of the die. The LEF and DEF give the position of each bit.
+
+.. list-table:: North edge, M5, y = 150.048 um
+   :header-rows: 1
+
+   * - Pins
+     - Lanes
+     - x span (um)
+   * - ``smp_valid[3:0]``, ``smp_queue[35:0]``, ``smp_depth[79:0]``
+     - 0 to 3 (slice 0)
+     - 38.748 to 96.732
+   * - ``smp_valid[7:4]``, ``smp_queue[71:36]``, ``smp_depth[159:80]``
+     - 4 to 7 (slice 1)
+     - 163.164 to 221.148
+   * - ``smp_valid[11:8]``, ``smp_queue[107:72]``, ``smp_depth[239:160]``
+     - 8 to 11 (slice 2)
+     - 287.580 to 345.564
+   * - ``smp_valid[15:12]``, ``smp_queue[143:108]``, ``smp_depth[319:240]``
+     - 12 to 15 (slice 3)
+     - 411.996 to 469.980
+   * - ``core_clk``
+     -
+     - 502.860
+   * - ``smp_valid[19:16]``, ``smp_queue[179:144]``, ``smp_depth[399:320]``
+     - 16 to 19 (slice 4)
+     - 536.412 to 594.396
+   * - ``smp_valid[23:20]``, ``smp_queue[215:180]``, ``smp_depth[479:400]``
+     - 20 to 23 (slice 5)
+     - 660.828 to 718.812
+   * - ``smp_valid[27:24]``, ``smp_queue[251:216]``, ``smp_depth[559:480]``
+     - 24 to 27 (slice 6)
+     - 785.244 to 843.228
+   * - ``smp_valid[31:28]``, ``smp_queue[287:252]``, ``smp_depth[639:560]``
+     - 28 to 31 (slice 7)
+     - 909.660 to 967.644
+   * - ``smp_ready``
+     -
+     - 1000.764
+
+Each lane port stands straight above the slice pin that it feeds. The 30
+pins of a lane are adjacent, in the order ``smp_valid``, then ``smp_queue``
+and ``smp_depth`` from their lowest bit, and span 2.784 um. Within a slice's
+span the four lanes start at 0, 24.768, 30.432 and 55.200 um from its first
+pin.
+
+.. list-table:: West edge, M4, x = 0
+   :header-rows: 1
+
+   * - Pins
+     - y span (um)
+   * - ``ts_value[47:0]``
+     - 21.948 to 27.516
+   * - ``scan_in[7:0]``
+     - 22.812 to 27.228
+   * - ``cfg_rst_n``
+     - 21.852
+   * - ``test_mode``
+     - 22.716
+   * - ``scan_en``
+     - 24.636
+   * - ``core_rst_n``
+     - 27.132
+
+The west pins are interleaved in one group facing the band, where the
+timestamp pipeline starts.
+
+.. list-table:: East edge, M4, x = 1050.048 um
+   :header-rows: 1
+
+   * - Pins
+     - y span (um)
+   * - ``m_axis_tkeep[15:0]``, ``m_axis_tlast``, ``s_axil_bresp[0]``,
+       ``s_axil_rresp[0]``
+     - 0.732 to 2.460
+   * - ``s_axil_wdata[31:20]``
+     - 2.556 to 3.612
+   * - ``scan_out[7:0]``
+     - 27.228 to 27.900
+   * - ``cfg_phase``
+     - 58.332
+   * - ``m_axis_tkeep[31:16]``
+     - 58.428 to 59.868
+   * - ``m_axis_tdata[255:0]``
+     - 59.964 to 94.236
+   * - ``m_axis_tvalid``, ``m_axis_tready``
+     - 82.524, 88.188
+   * - ``s_axil_*`` apart from the bits above (100 pins)
+     - 77.532 to 94.140
+
+The pins at the bottom of the east edge are constant outputs (the interface
+fixes them) and write data bits that no register reads. Above 77.5 um the
+AXI4-Lite pins are interleaved with ``m_axis_tdata``.
+
+The slices stand unturned (R0) with their origins at x = 6.912 + 124.416 s
+um (slice ``s``) and y = 27.540 um. A slice is 120.96 x 119.88 um, so the
+channels between slices are 3.456 um wide and the east region starts at
+x = 998.784 um. The slice pins of slice-8, relative to the slice's origin,
+are below. Every slice pin is on M5. The slice's supply pins are its 22 VDD
+and 22 VSS M6 straps.
+
+.. list-table:: Slice pins (slice-8)
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - x span (um)
+   * - ``smp_valid``, ``smp_queue``, ``smp_depth`` (lanes 0 to 3)
+     - north
+     - 31.836 to 89.820
+   * - ``core_clk``
+     - north
+     - 60.492
+   * - ``scan_in[7:0]``, ``scan_en``, ``test_mode``, ``core_rst_n``, ``ctl_*``
+     - south
+     - 30.108 to 36.348
+   * - ``ts_value[47:0]``
+     - south
+     - 36.444 to 40.956
+   * - ``rec_data[63:0]``
+     - south
+     - 41.052 to 47.100
+   * - ``rec_data[127:64]``
+     - south
+     - 70.908 to 76.956
+   * - ``rec_valid``, ``rec_ready``, ``rec_horizon[47:0]``
+     - south
+     - 77.052 to 81.756
+   * - ``sts_ready``, ``sts_done``, ``sts_rdata[31:0]``
+     - south
+     - 81.852 to 85.020
+   * - ``scan_out[7:0]``
+     - south
+     - 85.116 to 85.788
+
+Clocks
+------
+
+``core_clk`` is the only clock input. The root of the register tree stands
+in the channel between slices 3 and 4 below the clock pin. The slices' clock
+pins are fed by a separate branch along the north strip, and the
+divider's clock gate by a tap beside the root. The slices and ``cfg_clk``
+are balanced against the top's registers at the slow corner (at the clock
+tree stage of top-7 the slice registers came 11.3 to 12.5 ps after the mean
+of the top's registers).
+
+.. list-table:: Clock insertion delay from the ``core_clk`` pin (top-7)
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` registers, min / mean / max (ps)
+     - ``cfg_clk`` registers, min / mean / max (ps)
+     - slice ``core_clk`` pins (ps)
+     - inside a slice, slice-8 (ps)
+   * - SS
+     - 763.9 / 799.0 / 903.2
+     - 750.2 / 755.9 / 766.5
+     - 509.1 to 548.4
+     - 139.8 to 239.9
+   * - TT
+     - 582.5 / 619.6 / 698.0
+     - 574.5 / 580.0 / 589.5
+     - 388.1 to 421.6
+     - 106.9 to 182.9
+   * - FF
+     - 478.7 / 518.4 / 589.1
+     - 472.8 / 478.2 / 486.6
+     - 318.0 to 347.7
+     - 89.1 to 151.4
+
+The register and pin columns give the latencies of the top's 6,494
+``core_clk`` and 760 ``cfg_clk`` registers and of the slice clock pins. They
+were read on top-7's routed database and extracted parasitics with slice-8's
+Liberty models, one corner a session, with the functional constraints less
+their driving cell, derates and uncertainty, which is how the Liberty models
+are written. The flow's report gives a mean of 824.3 ps at SS for the same
+registers because it includes the driving cell on the clock port and the
+derates. The last column is the slice's clock tree path as the slice's
+Liberty model states it (minimum to maximum, rise and fall).
+
+The chip's clock must deliver the following at the ``core_clk`` pin:
+
+* a period of 909 ps (1.1 GHz) in functional mode and 5.0 ns (200 MHz) in
+  shift mode,
+* an edge that leads the clock of the chip registers at the block's ports by
+  the block's mean insertion delay at each corner, because the port budgets
+  count from the block's register nearest that mean,
+* a running clock during reset, as the power-on reset needs it,
+* a transition no slower than that of a ``BUFx4_ASAP7_75t_R``, the driver
+  that the block's constraints assume on all inputs.
+
+The block's constraints carry 27 ps of setup and 10 ps of hold uncertainty
+on each clock.
+
+``cfg_clk`` is made inside the block by a clock gate that passes every other
+pulse of ``core_clk``, so its period is 1,818 ps and its rising edges fall on
+every other rising edge of ``core_clk``. It does not leave the block. The
+AXI4-Lite ports are timed on ``cfg_clk``, and the chip takes their phase
+from ``cfg_phase``, a ``core_clk`` output that is high in the core cycle
+that ends at a ``cfg_clk`` rising edge. The chip's AXI4-Lite master runs on
+``core_clk`` and samples and drives ``s_axil_*`` only at the end of a cycle
+in which ``cfg_phase`` is high. While both domains are in reset, ``cfg_clk``
+pulses on each core cycle and ``cfg_phase`` stays high. With ``test_mode``
+high, the gate passes all pulses and ``cfg_clk`` is ``core_clk``
+undivided.
+
+Note that the ``cfg_clk`` registers receive their clock about 40 ps before
+the ``core_clk`` registers (43 ps at SS), and the AXI4-Lite budgets count
+from the mean of the ``cfg_clk`` registers.
+
+Resets
+------
+
+``core_rst_n`` resets the core domain and ``cfg_rst_n`` the configuration
+domain. Both are active low and asynchronous. A falling input masks its
+domain's ready and valid outputs at once, before any clock edge
+(``smp_ready`` and ``m_axis_tvalid``, or the AXI4-Lite ready and valid
+outputs). The release is synchronized inside by two edges of the domain's
+own clock, so the chip can release a reset at any point of a cycle. The
+timing of the reset ports is in the port budgets under Views.
+
+At power-on both inputs are asserted with ``core_clk`` running. How long
+they must overlap, and which overlap clears the queues' profiles, is given
+in the interface document (Clocks and resets). A reset of one domain alone
+leaves the other running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What the chip sees
+   * - ``core_rst_n`` alone
+     - Samples are ignored and no records leave until ``smp_ready`` rises
+       again, after the slices have rewritten their banks and received the
+       profile table. The AXI4-Lite port stays up, an operation in flight
+       that needs the core domain ends with SLVERR, and new ones wait. Queue
+       profiles and the profile table are kept.
+   * - ``cfg_rst_n`` alone
+     - Sample processing and export go on. The AXI4-Lite slave drops an
+       operation in progress without a response, so the master must abandon
+       it. The profile table is kept.
+   * - both, overlapping
+     - As for each reset alone, and the profile table returns to its reset
+       values. The queues' profiles return to 0 when the overlap meets the
+       rule of the interface document.
+
+Supply and bumps
+----------------
+
+The block has one supply domain, VDD and VSS, analysed at the SS corner
+(0.63 V). Bumps stand on a 50 um grid from the die's lower left corner,
+centred at (25 + 50i, 25 + 50j) um, with VDD where i + j is even and VSS
+where it is odd, 32 VDD and 31 VSS bumps in all.
+
+.. list-table:: Bump map
+   :header-rows: 1
+
+   * - Row, y (um)
+     - VDD bumps, x (um)
+     - VSS bumps, x (um)
+   * - 125
+     - 25, 125 to 1025 in steps of 100 (11)
+     - 75, 175 to 975 in steps of 100 (10)
+   * - 75
+     - 75, 175 to 975 in steps of 100 (10)
+     - 25, 125 to 1025 in steps of 100 (11)
+   * - 25
+     - 25, 125 to 1025 in steps of 100 (11)
+     - 75, 175 to 975 in steps of 100 (10)
+
+Each bump lands on M9 with a 16 um square pad. The M9 straps run vertically
+and the M8 straps horizontally, 2.0 um wide, one VDD and VSS pair every 6.25
+um, so each pad covers three M9 straps of its net, the same three at each
+bump. The block's layout holds no pad or bump shapes, so the chip's bump
+layers must place the pads at these centres. Sign-off models each pad as
+five feed points on each of its three straps (480 on VDD and 465 on VSS),
+listed in ``signoff/saida_mbt.bumps.toml``, which ``make top-bumps``
+generates from the top's grid. The straps also end at the die edges, where
+the DEF shows them as supply pins on M7, M8 and M9. The rest of the grid,
+down to the slices' M6 supply pins, is in the specification (Power grid and
+bumps).
+
+The static drop limit of 3% at 1.25 times burst-storm power is 2.4% at
+burst-storm power, and the drops of the two levels add. It is shared as
+1.8% for the top, from the bumps to the slice pins and the top's cells, and
+0.6% inside a slice. Each SRAM macro is taken to draw 1.8 mW at burst-storm
+activity.
+
+.. list-table:: Static IR drop at burst-storm power, SS, from sign-off
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - top, bumps to slice pins and top cells
+     - 1.8% (11.3 mV)
+     - 0.78%
+     - 0.56%
+     - top-6
+   * - slice
+     - 0.6% (3.8 mV)
+     - 0.40%
+     - 0.41%
+     - slice-8
+   * - sum of the two levels
+     - 2.4% (15.1 mV)
+     - 1.18%
+     - 0.97%
+     -
+
+At 1.25 times burst-storm power the sums become 1.48% and 1.21% against the
+3% limit. The ir check of top-7's stopped sign-off run passed, but its
+figures are not on record. The engine draws 239.5 mW at SS with the
+burst-storm activity (top-6 sign-off, each slice at 28.7 mW from
+slice-8), which is 380 mA from 0.63 V, or 11.9 mA per VDD bump on average
+(14.8 mA at 1.25 times). These figures rest on the assumed macro power and
+on a register file that has only a typical model, so they are estimates.
+
+Views
+-----
+
+``make handoff`` builds the views into ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - One per
+     - Contents
+   * - GDS
+     - block
+     - the top's layout with the slice's layout merged in
+   * - LEF
+     - block
+     - abstract of the top: outline, pins and blockages
+   * - Liberty
+     - corner (SS, TT, FF)
+     - timing model of ``saida_mbt``
+   * - Verilog
+     - block
+     - netlist of the top with its eight ``saida_slice`` instances
+   * - SPEF
+     - corner (SS, TT, FF)
+     - parasitics of the top, extracted from the routed database
+   * - SDC
+     - mode (``func``, ``shift``)
+     - the block's constraints
+
+Each Liberty model is written in a session of its corner from the routed
+database, with the extracted parasitics and propagated clocks, so its arcs
+include the insertion delays given under Clocks. It carries no derate and no
+uncertainty, so the chip applies them, with the specification's 5%
+derates. The kit's extraction rules hold one process corner, so the SPEF of
+the three corners holds the same parasitics and only the libraries
+change.
+
+A timing session holds one corner. With two corners in one session,
+``cfg_clk``'s latency up to its divider mixes them, and the tools report
+hold misses on ``cfg_clk`` paths that do not exist at either corner (run
+top-3).
+
+.. list-table:: One session
+   :header-rows: 1
+
+   * - Timing with
+     - Libraries of the corner
+     - Parasitics
+   * - the Liberty model
+     - the kit's cells, ``saida_mbt``
+     - none
+   * - the netlist
+     - the kit's cells, ``saida_slice`` (``make slice-views``, in
+       ``build/saida_slice/views/``)
+     - the top's SPEF of the corner
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - SDC
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``constraints/saida_mbt_func.sdc``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - ``core_clk`` 909 ps, ``cfg_clk`` 1,818 ps generated at the divider's
+       gate output (edges 1, 2 and 5 of ``core_clk``)
+   * - ``shift``
+     - ``constraints/saida_mbt_shift.sdc``
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - ``core_clk`` 5.0 ns, ``cfg_clk`` equal to it
+
+The SDC files find the register nearest each clock's mean arrival through
+the ``sdc.tcl`` of the installed sign-off command, which they source. The
+Tcl variable ``clock_tree_built`` must be set to 1 before an SDC is read
+with a routed netlist. Without it the clocks stay ideal and the port delays
+count from the ideal edge. The SDC also sets a ``BUFx4_ASAP7_75t_R`` driver
+on all inputs and a 5 fF load on all outputs, which the chip replaces with
+the real ones.
+
+.. list-table:: Port budgets, functional mode (delay outside the block)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Max (ps)
+     - Min (ps)
+   * - ``smp_valid``, ``smp_queue``, ``smp_depth``
+     - ``core_clk``
+     - 320
+     - 0
+   * - ``ts_value``
+     - ``core_clk``
+     - 500
+     - 0
+   * - ``m_axis_*``, ``smp_ready``, ``cfg_phase``
+     - ``core_clk``
+     - 410
+     - 0
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 410
+     - 0
+   * - ``s_axil_*``
+     - ``cfg_clk``
+     - 900
+     - 0
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - ``core_clk``, ideal edge
+     - 0, and at most 909 from the pin to the synchronizers
+     - no hold check
+
+In shift mode each port has 2,000 ps each way at 5.0 ns, and the resets
+5,000 ps from the pin.
+
+Scan
+----
+
+There are eight chains. Chain ``i`` starts at ``scan_in[i]``, passes the
+top's own segment and then chain ``i`` of slices 0 to 7 in turn, and leaves
+at ``scan_out[i]``, which the scan output of slice 7 drives directly. Each
+chain is shifted at 200 MHz (5.0 ns) with ``scan_en`` and ``test_mode``
+high. Every hop of a chain runs from a flip-flop's QN output to the next
+scan input, so a chain with an odd number of flip-flops inverts.
+
+.. list-table:: Chain lengths in flip-flops, top-7 with slice-8
+   :header-rows: 1
+
+   * - Chain
+     - Top segment
+     - Each slice
+     - Total
+     - Output
+   * - 0
+     - 899
+     - 712
+     - 6,595
+     - inverted
+   * - 1
+     - 898
+     - 713
+     - 6,602
+     - not inverted
+   * - 2
+     - 898
+     - 712
+     - 6,594
+     - not inverted
+   * - 3
+     - 898
+     - 713
+     - 6,602
+     - not inverted
+   * - 4
+     - 897
+     - 713
+     - 6,601
+     - inverted
+   * - 5
+     - 897
+     - 712
+     - 6,593
+     - inverted
+   * - 6
+     - 897
+     - 713
+     - 6,601
+     - inverted
+   * - 7
+     - 897
+     - 713
+     - 6,601
+     - inverted
+
+The chains hold 52,789 scan flip-flops, 7,181 of them at the top. Each slice
+scan input is driven by a lockup latch on ``core_clk``, open while the clock
+is low, so that a slice whose clock arrives later than the sender's cannot
+take the next bit. The latch input is the upstream scan output ANDed with
+``scan_en``, so the slice scan inputs hold at 0 in functional mode. The 64
+latches add no bit to a chain's length. Only the reset synchronizers and the
+divider's toggle register are kept out of the chains.
+
+``scan_en`` selects the scan inputs of the flip-flops and is the test enable
+of the ``core_clk`` clock gates, so gated registers are clocked while
+shifting. ``test_mode`` is static. It opens the divider's clock gate, so the
+``cfg_clk`` registers shift with ``core_clk``, and the slices do not read it.
+Both are 0 in functional mode.
+
+The lengths above were counted on top-7's and slice-8's routed databases.
+The scan shift simulation (``make check-scan-shift``) passed through all
+eight chains on top-6's netlist with slice-8's, whose chains have the same
+lengths (``runs/reports/top-6_scan_shift.txt``). Top-7's netlist has not been
+simulated.
+
+What is not signed off
+----------------------
+
+The design is not signed off. The top's open items stand in
+``signoff/pending`` with top-6's figures, the run on record. The stopped
+sign-off run of top-7 gave the figures in its column up to the point where
+it was stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - top-6 (sign-off on record)
+     - top-7 (stopped sign-off)
+   * - top setup, SS
+     - -226.8 ps, 1,927 of 16,311 endpoints
+     - -209.2 ps, 1,289 endpoints
+   * - top setup, TT
+     - -57.3 ps
+     - -7.9 ps, one endpoint
+   * - top hold, SS / TT / FF
+     - -15.3 / -59.7 / -97.4 ps, both modes
+     - -50.7 / -53.5 / -61.6 ps
+   * - top pins over the 320 ps slew limit, SS
+     - 84, worst 517 ps on clock leaf buffer inputs
+     - 123, worst 391 ps on a data pin
+   * - top capacitance, one output against 23.04 fF
+     - 25.0 fF
+     - 23.7 fF
+   * - port register skew against 45 ps, SS / TT / FF
+     - 90 / 83 / 80 ps
+     - not reached
+   * - clock slew against 60 ps, TT
+     - 203 ps on 16 pins behind one leaf buffer
+     - not reached
+   * - drc and lvs
+     - pass
+     - not reached, the router reported no violation
+
+The slice (slice-8) is open on one item. Between 20 and 25 pins of one net
+of fanout 60 exceed the 320 ps slew limit, at up to 339 ps at SS, 344 ps at
+TT and 366 ps at FF. The slice's setup (+31.3 ps), hold (+2.8 ps), ir, drc
+and lvs pass. The top's levels check stays open while the slice is open. No
+ECO has run on the top.
+
+The project's flat timing check of the two levels (top-6 with slice-8) fails
+in functional mode at all three corners (setup -226.8 ps at SS, hold -97.4
+ps at FF) and on hold in shift mode (-453 ps at SS). The shift-mode figure
+comes from the check itself, which loses ``cfg_clk``'s source latency
+through the held divider gate in OpenSTA, and that weakness is open.
+
+Capture with ``test_mode`` high and ``scan_en`` low has no constraints and
+is not timed, and no fault coverage was measured. Antennas are not checked,
+because the kit has no antenna rules. The register file has only a typical
+model and is timed at SS and FF with 10% derates, so the slice's timing
+around it is an estimate.
