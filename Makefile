@@ -8,8 +8,10 @@ THREADS := 4
 CPUS ?= $(shell [ $$(nproc) -ge 8 ] && echo 4-7)
 PIN := $(if $(CPUS),taskset -c $(CPUS))
 
-YOSYS := $(PIN) yosys -q -l
-OPENROAD := $(PIN) openroad -no_init -no_splash -exit -threads $(THREADS) -log
+# every tool run appends its wall time and target to one file
+STAGE_TIMES = /usr/bin/time -a -o $(BUILD)/stage_times.log -f "%e s $@"
+YOSYS = $(PIN) $(STAGE_TIMES) yosys -q -l
+OPENROAD = $(PIN) $(STAGE_TIMES) openroad -no_init -no_splash -exit -threads $(THREADS) -log
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE
@@ -64,7 +66,7 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/$(MACRO_LIB).lef
 export PLATFORM_DIR THREADS TECH_LEF CELL_LEFS MACRO_LEFS
 
 # stream-out
-KLAYOUT := $(PIN) klayout
+KLAYOUT = $(PIN) $(STAGE_TIMES) klayout
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 KLAYOUT_TECH_COPY := $(FLOW_HOME)/util/generate_klayout_tech.py
 PYTHON_EXE ?= python3
@@ -243,6 +245,9 @@ $(eval $(call level_stages,saida_slice,slice))
 # the top level's settings and stages, with targets named top-STAGE
 -include flow/saida_mbt.mk
 
+# point-to-point resistance of the supply grid and the drop maps
+include flow/power.mk
+
 # continuous integration
 .PHONY: ci ci-flow
 ci-flow: slice-place-global
@@ -310,7 +315,7 @@ FLAT_PLACED ?= 0
 FLAT_OUT ?= $(BUILD)/flat_timing
 
 # one session: $(call flat_timing,OUT_DIR,MODE,CORNER,EXTRA_SDC)
-flat_timing = echo "flat timing, $(2) mode, $(3) corner" ; \
+flat_timing = echo "flat timing, $(2) mode, $(3) corner$(if $(4), with $(4))" ; \
   env TOP=saida_mbt SLICE=saida_slice CORNER=$(3) SDC='constraints/saida_mbt_$(2).sdc $(4)' PLACED=$(FLAT_PLACED) \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
   TOP_SPEF=$(subst CORNER,$(3),$(FLAT_TOP_SPEF)) SLICE_SPEF=$(subst CORNER,$(3),$(FLAT_SLICE_SPEF)) \
@@ -322,9 +327,10 @@ flat_timing = echo "flat timing, $(2) mode, $(3) corner" ; \
 check-flat-timing: $(KIT)/kit.done
 	@mkdir -p $(FLAT_OUT)
 	@status=0 ; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_timing,$(FLAT_OUT),$(mode),$(corner),))) exit $$status
+FLAT_BAD_CASES := tests/cases/flat_timing_hold_margin.sdc tests/cases/flat_timing_gate_held.sdc
 check-flat-timing-bad: $(KIT)/kit.done
-	@mkdir -p $(BUILD)/flat_timing_bad
-	@status=0 ; $(call flat_timing,$(BUILD)/flat_timing_bad,func,SS,tests/cases/flat_timing_hold_margin.sdc) exit $$status
+	@mkdir -p $(foreach case,$(FLAT_BAD_CASES),$(FLAT_OUT)/$(basename $(notdir $(case))))
+	@status=0 ; $(foreach case,$(FLAT_BAD_CASES),$(call flat_timing,$(FLAT_OUT)/$(basename $(notdir $(case))),func,SS,$(case))) exit $$status
 
 # every level from the checkout to GDS, then the sign-off command and the
 # project's own scripts; this takes hours, so it runs outside CI

@@ -175,3 +175,7 @@ Records:
   routing, ECO, IR drop and whole sign-off runs
 * ``top_backend.rst`` (top-3 to top-7): the top's clock trees, routing,
   RTL and scan changes and whole sign-off runs
+* ``power.rst`` (top-6, top-7, slice-8): static drop per rail at each level
+  and their sum at 1x and 1.25x, and the point-to-point resistance from the
+  bumps to every register file, with the drop maps ``saida_mbt_ir.png`` and
+  ``saida_slice_ir.png``
