@@ -337,3 +337,6 @@ check-flat-timing-bad: $(KIT)/kit.done
 .PHONY: signoff
 signoff:
 	scripts/signoff_all.sh
+
+# hand-off views for chip integration
+-include flow/handoff.mk
