@@ -177,6 +177,8 @@ and takes the configuration signals into ``core_clk`` copies.
        then. Only a write taken while the bridge is in reset is answered at
        once, because the resend carries the whole table. The interface says
        this. One such write delays ``smp_ready`` by at most 11 cycles.
+       A write marked in the cycle in which ``ready`` is set is sent after it
+       and answered like any later write.
      - ``test=core_reset`` (a profile write during the resend, then samples
        checked against the new threshold)
    * - 21
@@ -195,7 +197,8 @@ and takes the configuration signals into ``core_clk`` copies.
        falls at least 11 core cycles before ``core_rst_n`` rises and rises at
        least 3 core cycles after ``core_rst_n`` falls. The bounds hold for the
        queues and the profile table alike, and the power-on minimum becomes
-       11 core cycles.
+       11 core cycles. This is a change of the specification alone, since the
+       RTL already gives these bounds.
      - ``test=reset_overlap``, new (each bound met exactly, then every queue
        at profile 0 and the table at its reset values)
    * - 22
@@ -205,10 +208,12 @@ and takes the configuration signals into ``core_clk`` copies.
        the rest. The interface says that with less overlap each slice either
        keeps or clears them.
      - minor
-     - The slice loads ``ctl_clear_all`` into its register in cycle 1 only and
-       uses that value for all 64 rows. The plan says so in place of "steady
-       over cycles 1 to 64", and the interface says that with less overlap the
-       profile table and every slice keep or clear independently.
+     - Not taken as proposed, because the slice's RTL is frozen for layout and
+       stays as it is. The top meets the need instead: within the bounds of
+       row 21 ``clear_all`` is steady at every slice over its cycles 1 to 64,
+       so every slice keeps or clears the profiles of all its queues. The
+       interface states that outside those bounds the profile of each queue
+       is not defined.
      - ``test=reset_overlap`` (bounds missed by a few cycles, every slice read
        back all kept or all cleared)
    * - 23
@@ -224,7 +229,9 @@ and takes the configuration signals into ``core_clk`` copies.
        one timestamp bus runs along the band. This adds 288 flip-flops (1,152
        in the pipeline). The band is counted at 348 wires at every cut, which
        needs 25.3 um or 94 rows, and the floorplan script's band minimum
-       follows that count.
+       follows that count. The plan counts 349 wires, with ``core_run``
+       beside the two reset inputs (25.4 um, still 94 rows). The floorplan
+       script still holds its older minimum of 89 rows.
      - global route of the top (no overflow, band usage under slices 0 to 5)
    * - 24
      - ``cfg_run`` reaches the divider's toggle register and the enable of its
@@ -241,6 +248,7 @@ and takes the configuration signals into ``core_clk`` copies.
        reset bounds as they are. The plan gives the copies' reason as a short
        setup path whose hold delay no ``core_clk`` path shares, and places the
        hold delay of the 68 bits on their branches into the ``cfg_clk``
-       registers.
+       registers. The copy of ``cfg_run`` stands in the reset controller,
+       and the other 659 copies are the bridge's input registers.
      - the top's hold at the fast corner on the crossings in both directions,
        ``test=power_on``

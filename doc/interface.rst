@@ -19,7 +19,7 @@ master samples and drives the ``s_axil_*`` signals on those edges.
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each domain
 is reset while its input is low and for two edges of its clock after the input
 rises. A reset of both domains together is a power-on reset and must be applied
-at power-on, with ``core_clk`` running, for at least 10 core cycles.
+at power-on, with ``core_clk`` running, for at least 11 core cycles.
 
 .. list-table:: Effect of a reset
    :header-rows: 1
@@ -44,10 +44,16 @@ at power-on, with ``core_clk`` running, for at least 10 core cycles.
      - As for a cfg reset alone, and the profile table returns to its reset
        values.
 
-Every slice clears its queues' profiles when ``cfg_rst_n`` rises no earlier
-than ``core_rst_n`` falls and falls at least 10 core cycles before
-``core_rst_n`` rises. With less overlap each slice can either keep or clear
-them.
+Overlapping resets act as a reset of both domains when they meet three
+bounds:
+
+* ``core_rst_n`` is low for at least 9 core cycles,
+* ``cfg_rst_n`` falls at least 11 core cycles before ``core_rst_n`` rises,
+* ``cfg_rst_n`` rises at least 3 core cycles after ``core_rst_n`` falls.
+
+When overlapping resets miss a bound, the profile of each queue after the
+reset is not defined, and the profile table may or may not return to its
+reset values. Each domain's own reset still acts as described above.
 
 While a domain is in reset its ready and valid outputs are low: ``smp_ready``
 and ``m_axis_tvalid`` in the core domain, and ``s_axil_awready``,
@@ -379,13 +385,19 @@ core reset.
 
 ``PROFILE_START``, ``PROFILE_END``, ``ID`` and ``STATUS`` are served in the
 configuration domain at any time. A write to a profile register changes the
-table at once and is then sent to every slice; its response comes when all
-slices hold the new value. A profile write while the core domain is not ready is
-answered OKAY at once, and the table is sent to the slices when the core
-domain is ready again. The slice counters and ``QUEUE_PROFILE`` need the
-core domain: while ``STATUS`` bit 0 is low such an operation waits, and if a
-core reset starts while it is in flight it ends with SLVERR, having taken
-effect or not.
+table at once and is then sent to every slice, and its response comes when all
+slices hold the new value. The core domain takes a profile write at the core
+edge that comes two ``cfg_clk`` cycles and two core cycles after the later of
+its address and data handshakes. A write taken while the core domain is in
+reset, from the fourth core edge after ``core_rst_n`` falls to the third after
+it rises (each one edge later when its synchronizer takes the input late), is
+answered OKAY at once, because the whole table is sent to the slices again
+before ``STATUS`` bit 0 is set. A write taken after that and before ``STATUS``
+bit 0 is set is sent again after the table and answered when all slices hold
+it. It delays ``smp_ready`` by at most 11 core cycles. The slice counters and
+``QUEUE_PROFILE`` need the core domain: while ``STATUS`` bit 0 is low such an
+operation waits, and if a core reset starts while it is in flight it ends with
+SLVERR, having taken effect or not.
 
 Where requests meet
 -------------------

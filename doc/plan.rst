@@ -60,10 +60,21 @@ falls just before an edge therefore reaches every register on the same edge,
 and a half-reset update can never write a bank row. Only the synchronizers
 and the divider's toggle register are kept out of scan.
 
+In the core domain the second synchronizer's output (``core_run``) reaches
+the registers through one more register, a reset copy in each control stage
+for its slice and the band registers beside it, and the east copy
+(``core_run_east``) for the bridge and the export. ``smp_ready`` and
+``m_axis_tvalid`` are therefore masked by the east copy as well, so that
+after a reset low across a single edge they do not show the state from
+before the reset for one cycle.
+
 While both domains are in reset the divider's toggle register is held and
 the gate is enabled on every cycle, so ``cfg_clk`` runs at the core rate and
 the configuration domain's synchronous resets take effect. Through a reset of
-either domain alone the divider runs on as usual.
+either domain alone the divider runs on as usual. The divider takes its hold
+from ``core_run``, the output of the core domain's second synchronizer, and
+from the ``core_clk`` copy of ``cfg_run`` (Configuration crossing), so a
+change of ``cfg_run`` reaches it one core cycle later.
 
 There are eight scan chains. Chain ``i`` starts at ``scan_in[i]``, passes
 the top's own scan flip-flops of the chain and then chain ``i`` of slices 0
@@ -295,9 +306,9 @@ After ``core_rst_n`` (synchronous at the slice) rises, the slice rewrites rows
 profile unless ``ctl_clear_all`` is high. This takes 66 cycles. Then
 ``sts_ready`` rises. Counting the first cycle with ``core_rst_n`` high as
 cycle 0, the slice reads ``ctl_clear_all`` in cycles 1 to 64, so it must be
-steady over them. Banks have no reset, so this rewrite is also what clears
-them at power-on. The collision buffers, record queue, FIFO pointers, counters
-and the profile copy (start 0xFFFFF, end 0) are reset.
+steady over them (Reset of both domains). Banks have no reset, so this rewrite
+is also what clears them at power-on. The collision buffers, record queue,
+FIFO pointers, counters and the profile copy (start 0xFFFFF, end 0) are reset.
 
 Slice ports
 -----------
@@ -418,37 +429,37 @@ Timestamp pipeline
 ~~~~~~~~~~~~~~~~~~
 
 ``saida_ts_pipe`` registers ``ts_value`` at the west pins and delivers all 48
-bits to every slice five cycles later. The slices are taken in four pairs. A
-forward chain runs from the pin register to one register at the west end of
-each of pairs 1 to 3. Each pair delays its tap by the registers that equalise
-the latency, and each slice has its own last register, which drives its
-``ts_value`` port. Every slice therefore sees the pin register, three
-registers of the chain or of its pair's delay, and its own register. The
-pipeline holds 18 registers of 48 bits (864 flip-flops).
+bits to every slice five cycles later. A forward chain runs from the pin
+register east to one register at the west end of each of slices 2, 4 and 6, so
+one timestamp bus runs along the band. Each slice taps the chain under its own
+pins and passes the tap through its own delay registers and its own last
+register, which drives its ``ts_value`` port. Every slice therefore sees the
+pin register, three registers of the chain or of its own delay, and its last
+register. The pipeline holds 24 registers of 48 bits (1,152 flip-flops).
 
 .. list-table::
    :header-rows: 1
 
-   * - Pair
-     - Slices
+   * - Slices
      - Tap
-     - Delay registers
-   * - 0
-     - 0, 1
+     - Delay registers of each slice
+   * - 0, 1
      - pin register
      - 3
-   * - 1
-     - 2, 3
+   * - 2, 3
      - chain register under slice 2
      - 2
-   * - 2
-     - 4, 5
+   * - 4, 5
      - chain register under slice 4
      - 1
-   * - 3
-     - 6, 7
+   * - 6, 7
      - chain register under slice 6
      - 0
+
+Many of these registers hold equal values (the delay registers of the two
+slices of a pair, and a chain register and the first delay registers under the
+slices before it), so they are kept apart in synthesis, and each drives only
+its own slice.
 
 Every record and every merge compare uses full chip time. The stamps and the
 horizons of all slices come from the same five-cycle pipeline, so the merge
@@ -475,12 +486,29 @@ the bridge's issue register.
 
 Each stage registers its own ``ctl_sel`` from the incoming op and slice
 number, high for op 0 or when the slice number equals ``k``. The payload
-registers load only with an incoming valid. Valid and accept are reset by the
-stage's reset copy, while ``clear_all`` has no reset because it must hold its
-value across the reset release. The stage under slice 0 forwards nothing and
-has no slice number register. A stage holds 90 flip-flops, and the stage
-under slice ``k`` (1 to 7) holds ``3+k`` more for the slice number and the
-accept delay below, 769 for the eight.
+registers load only with an incoming valid. The stage under slice 0 forwards
+nothing and has no slice number register.
+
+Each stage has a reset copy, a register loaded from ``core_run`` in every
+cycle, which drives its slice's ``core_rst_n`` and resets the band registers
+beside it. In the stage it resets these registers:
+
+* valid,
+* accept and the accept delay below,
+* ready and done of the status chain below.
+
+The ready register must be reset because a core reset of one cycle gives the
+stages and the slices a single reset edge. A ready register without reset
+would load its slice's ready from before the reset at that edge, and the
+bridge would start the resend while the banks are still being rewritten.
+``clear_all`` has no reset because it must hold its value across the reset
+release, and the read data needs none because it is only taken with done.
+
+A stage holds 90 flip-flops (the reset copy, 55 on the forward chain and 34
+on the status chain), and the stage under slice ``k`` (1 to 7) holds ``3+k``
+more for the slice number and the accept delay, 769 for the eight. The reset
+copies and the accept delays of different stages hold equal values, so they
+are kept apart in synthesis, and each drives only its own slice.
 
 Accept takes the same hops, and the stage under slice ``k`` adds ``k`` more
 registers of it ahead of the slice's ``ctl_accept``. Every slice's
@@ -503,55 +531,118 @@ A queue or counter operation is issued when the previous one has returned.
 Profile writes go to every slice and have no response. Slice 0 holds a new
 profile from the tenth cycle after the bridge's issue register (eight hops,
 the slice's command register and its profile copy), so the bridge starts a
-settle count of 10 with each profile it issues. It acknowledges a profile
-write, or ends the resend, only when the count has run out.
+settle count of 10 with each profile it issues. A profile write marks its
+profile for sending. The bridge acknowledges the write, or ends the resend,
+only when no profile is marked and the count has run out.
 
-After a core reset the bridge waits for the ready chain, sends the 16
-profiles, waits for the settle count and sets ``ready``. ``ready`` goes to
-the configuration registers at once (``STATUS`` bit 0, and the condition for
-operations that need the core domain) and reaches ``smp_ready`` and every
-slice eight cycles later. The bridge holds new operations that need the core
-domain while ``ready`` is low, and ends one in flight with SLVERR when a core
-reset starts. It records whether the configuration domain was in reset
-during the core reset and drives ``clear_all`` from that.
+After a core reset the bridge marks all 16 profiles, waits for the ready
+chain, sends the marked profiles, waits for the settle count and sets
+``ready``. ``ready`` goes to the configuration registers at once (``STATUS``
+bit 0, and the condition for operations that need the core domain) and
+reaches ``smp_ready`` and every slice eight cycles later. The bridge holds
+new operations that need the core domain while ``ready`` is low, and ends one
+in flight with SLVERR when a core reset starts. It records whether the
+configuration domain was in reset during the core reset and drives
+``clear_all`` from that.
 
-``clear_all`` passes eight stage registers to slice 0, which reads it from
-its cycle 1 (Reset of a slice), three core edges after the first edge at
-which the top's ``core_rst_n`` is high. The bridge must therefore have set
-it by the fifth edge before that edge. It sets it at most five edges after the first
-edge at which ``cfg_rst_n`` is low: three for the two-stage ``cfg_clk``
-synchronizer at half rate, one for the copy of ``cfg_run`` and one for its
-own register. A reset clears the queues' profiles at every slice only when
-``cfg_rst_n`` falls at least 10 core cycles before ``core_rst_n`` rises,
-which is the interface's limit.
+A profile write that the bridge takes while it is itself in reset is answered
+OKAY at once, because the resend carries the whole table. One taken after its
+reset ends and before ``ready`` is set marks its profile again, even when the
+resend has already sent it, and is answered when the resend ends. Such a
+write delays ``ready`` by at most 11 cycles, when it is marked in the cycle
+in which the last count stands at 1. A write marked in the cycle in which
+``ready`` is set is sent after it and answered when its own count has run
+out, like any later write.
+
+Reset of both domains
+~~~~~~~~~~~~~~~~~~~~~
+
+The bridge sets ``clear_all`` at every edge at which it is in reset and its
+``cfg_in_reset`` is high, and clears it when it sets ``ready``. The profile
+table is reset at every ``cfg_clk`` edge at which ``cfg_run`` is low and
+``core_in_reset`` (the inverse of the east copy of ``core_run``) is high.
+The interface's three bounds follow from the core edges at which these
+signals change. Here G0 is the first core edge at which ``core_rst_n`` is
+low, E0 the first at which it is high again, and F0 and H0 are the same
+edges of ``cfg_rst_n``.
+
+Slice 0 reads ``clear_all`` in its cycles 1 to 64 (Reset of a slice), from
+E3 on, through eight stage registers, so the bridge must have set it at E-5
+at the latest. It holds it until it sets ``ready``, after every slice has
+finished its rewrite.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Condition
+     - Derivation
+     - Interface
+   * - ``core_rst_n`` low
+     - G3 <= E-5
+     - The bridge's first reset edge is G3 (``core_run`` low from G1, its
+       east copy from G2).
+     - 9 cycles
+   * - ``cfg_rst_n`` falls before ``core_rst_n`` rises
+     - F5 <= E-5
+     - The ``cfg_clk`` synchronizer runs at half rate while the core domain
+       alone is in reset, so ``cfg_run`` is low from F3 at the latest, its
+       copy from F4 and ``clear_all`` from F5.
+     - 11 cycles
+   * - ``cfg_rst_n`` rises after ``core_rst_n`` falls
+     - H0 >= G2
+     - ``core_in_reset`` is high from G2, and ``cfg_clk`` runs at the core
+       rate from G2. ``cfg_run`` rises at H1 at the earliest, and the table
+       is reset at that edge only when it comes at G3 or later.
+     - 3 cycles
+
+The conditions ask for 8, 10 and 2 core cycles. Each bound in the interface
+is one cycle longer, for a synchronizer that takes its input one edge late,
+and a power-on reset therefore lasts at least 11 core cycles. The queues and
+the table meet the same bounds. The queues need ``cfg_run`` low before G2,
+which the third bound gives, and the table needs ``cfg_rst_n`` low only from
+E-3.
+
+Within these bounds the bridge's ``clear_all`` is steady at every slice over
+its cycles 1 to 64, so every slice either keeps or clears the profiles of all
+its queues. Outside them a slice can read ``clear_all`` at different values
+during its rewrite, and the profile of each queue after the reset is not
+defined.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A path from a ``cfg_clk`` register to a ``core_clk`` register has its hold
-check at the shared edge, where the gated ``cfg_clk`` arrives late. Every
-``cfg_clk`` signal that ``core_clk`` logic reads is therefore first taken into
-a ``core_clk`` register that loads in every cycle, with no logic between the
-two registers, and these copies are placed next to the AXI4-Lite registers.
-They hold ``req``, ``req_op``, ``req_slice``, ``req_addr``, ``req_data``, the
-16 start and 16 end thresholds (640 bits) and ``cfg_run``, whose copy is the
-bridge's ``cfg_in_reset``, 660 flip-flops in all. The bridge reads only the
-copies. Each crossing is then a short register-to-register path, and any hold
-delay that it needs goes on the copy's D input, which no ``core_clk`` path
-shares. Signals from ``core_clk`` to ``cfg_clk`` (``ack``, ``ack_error``,
-``ack_rdata``, ``core_ready``, ``records_exported`` and ``core_in_reset``)
-are read by ``cfg_clk`` logic directly.
+Every ``cfg_clk`` signal that ``core_clk`` logic reads is first taken into a
+``core_clk`` register that loads in every cycle, with no logic between the
+two registers. These copies are the bridge's input registers for ``req``,
+``req_op``, ``req_slice``, ``req_addr``, ``req_data`` and the 16 start and 16
+end thresholds (640 bits), and the reset controller's copy of ``cfg_run``,
+660 flip-flops in all. The bridge reads only the copies. Its
+``cfg_in_reset`` is the inverse of the copy of ``cfg_run``, which also holds
+the divider. The copies stand in the east region beside the AXI4-Lite
+registers. Each crossing into ``core_clk`` is then a short
+register-to-register path, and any hold delay that it needs goes on the
+copy's D input, which no ``core_clk`` path shares.
+
+Where the gated ``cfg_clk`` reaches its registers later than ``core_clk``
+reaches the registers beside them, the delay adds hold margin to the paths
+into the copies and takes it from the 68 bits that ``cfg_clk`` logic reads
+directly from ``core_clk`` registers (``ack``, ``ack_error``, ``ack_rdata``,
+``core_ready``, ``records_exported`` and ``core_in_reset``). Their hold delay
+goes on their branches into the ``cfg_clk`` registers, so that it lengthens no
+``core_clk`` path.
 
 The request handshake holds with the extra core cycle on ``req``. The
 AXI4-Lite side raises ``req`` only while ``ack`` is low and drops it when it
 sees ``ack``. The bridge sets ``ack`` only for a request that it has taken
 from the copy of ``req``, and clears ``ack`` and its taken flag in the cycle
 after the copy of ``req`` is low, two core cycles after ``req`` falls. The
-earliest next request rises three ``cfg_clk`` cycles after ``req`` falls
-(response, idle, request), so a stale ``ack`` is never taken for it. The
-operation's fields and a new threshold are written at the ``cfg_clk`` edge
-that starts the operation, at least one ``cfg_clk`` cycle before ``req``
-rises, so their copies hold the new values before the copy of ``req`` rises.
+earliest next request rises four ``cfg_clk`` cycles after ``req`` falls
+(response, address, start and request), so a stale ``ack`` is never taken
+for it. The operation's fields and a new threshold are written at the
+``cfg_clk`` edge that starts the operation, at least one ``cfg_clk`` cycle
+before ``req`` rises, so their copies hold the new values before the copy of
+``req`` rises.
 
 Merge chain
 ~~~~~~~~~~~
@@ -773,22 +864,25 @@ straps at the same offsets. The floorplan script fails otherwise. The east
 region starts at x = 998.8 um and is 51 um wide.
 
 The band holds, under each slice, the slice's control stage, its timestamp
-register and its merge node. The timestamp's pin register stands at the west
-edge, its chain registers at the west ends of slices 2, 4 and 6, and each
-pair's delay registers under the pair.
+registers and its merge node. The timestamp's pin register stands at the west
+edge and its chain registers at the west ends of slices 2, 4 and 6.
 
-The wires that cross a point of the band are one record stream (128 data, 48
-horizon, a 3-bit slice number, valid and ready, 181 wires), 48 timestamp
-bits, 91 control wires (57 forward on the control chain and 34 on the status
-chain) and 16 scan wires, 336 in all. Under each of pairs 0 to 2 the pair's
-tap runs beside the forward timestamp chain between the pair's two slice
-registers, for about one slice pitch, and 384 wires cross there. Taking 40%
-of the M4 tracks (20.8 per um) and of the M6 tracks left by the straps (0.87
-x 15.6 per um) for 336 wires gives a band of at least 336 / (0.4 x (20.8 +
-13.6)) = 24.4 um. The band between the slice row and the south core edge is
-94 rows (25.4 um), and its 874 tracks carry the 384 wires under pairs 0 to 2
-at 44%. A strip of six rows along the north edge holds the lanes' port
-buffers.
+At most 349 wires cross any point of the band:
+
+* one record stream (128 data, 48 horizon, a 3-bit slice number, valid and
+  ready), 181 wires,
+* the timestamp chain, 48 wires,
+* the control chain, 57 wires forward and 34 on the status chain,
+* the top's scan segment out and back (16), the scan links from slice to
+  slice (8), ``scan_en`` and ``test_mode``, 26 wires,
+* the two reset inputs and ``core_run``, 3 wires.
+
+Taking 40% of the M4 tracks (20.8 per um) and of the M6 tracks left by the
+straps (0.87 x 15.6 per um) for them gives a band of at least
+349 / (0.4 x (20.8 + 13.6)) = 25.4 um, or 94 rows. The band between the
+slice row and the south core edge is 94 rows (25.4 um), and its 874 tracks
+carry the 349 wires at 40%. A strip of six rows along the north edge holds
+the lanes' port buffers.
 
 Power grid and bumps
 --------------------

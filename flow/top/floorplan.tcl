@@ -33,10 +33,10 @@ set core_top [expr {$core_bottom + $core_rows * $row_height}]
 set slice_y [expr {$core_top - ($strip_rows + $slice_rows) * $row_height}]
 
 # band
-# About 330 wires cross the band at its worst cut. At most 40% of the M4 and
+# About 349 wires cross the band at its worst cut. At most 40% of the M4 and
 # M6 tracks go to them, and M6 loses 13% to the band's straps, so the band
-# needs 330 / (0.4 * (20.8 + 0.87 * 15.6)) = 24.0 um, 89 rows.
-set band_rows_min 89
+# needs 349 / (0.4 * (20.8 + 0.87 * 15.6)) = 25.4 um, 94 rows.
+set band_rows_min 94
 set slice_halo 1.08
 set band_rows [expr {int(round(($slice_y - $slice_halo - $core_bottom) / $row_height))}]
 if {$band_rows < $band_rows_min} {

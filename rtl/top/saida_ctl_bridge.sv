@@ -1,34 +1,34 @@
 module saida_ctl_bridge (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  input  logic             cfg_in_reset,
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              cfg_in_reset,
 
-  input  logic             req,
-  input  logic [1:0]       req_op,
-  input  logic [2:0]       req_slice,
-  input  logic [8:0]       req_addr,
-  input  logic [3:0]       req_data,
-  output logic             ack,
-  output logic             ack_error,
-  output logic [31:0]      ack_rdata,
+  input  logic              req,
+  input  logic [1:0]        req_op,
+  input  logic [2:0]        req_slice,
+  input  logic [8:0]        req_addr,
+  input  logic [3:0]        req_data,
+  output logic              ack,
+  output logic              ack_error,
+  output logic [31:0]       ack_rdata,
 
   input  logic [15:0][19:0] profile_start,
   input  logic [15:0][19:0] profile_end,
 
-  input  logic [7:0]       slice_ready,
-  input  logic [7:0]       slice_done,
-  input  logic [7:0][31:0] slice_rdata,
+  input  logic              chain_ready,
+  input  logic              chain_done,
+  input  logic [31:0]       chain_rdata,
 
-  output logic             issue_valid,
-  output logic [1:0]       issue_op,
-  output logic [2:0]       issue_slice,
-  output logic [8:0]       issue_addr,
-  output logic [39:0]      issue_data,
+  output logic              issue_valid,
+  output logic [1:0]        issue_op,
+  output logic [2:0]        issue_slice,
+  output logic [8:0]        issue_addr,
+  output logic [39:0]       issue_data,
 
-  output logic             ready,
-  output logic             smp_ready_q,
-  output logic             clear_all
+  output logic              ready,
+  output logic              smp_ready_q,
+  output logic              clear_all
 );
 
   typedef enum logic [1:0] {
@@ -37,12 +37,24 @@ module saida_ctl_bridge (
     RUN
   } phase_t;
 
+  // a profile reaches slice 0's copy ten cycles after the issue register
+  localparam logic [3:0] SETTLE_CYCLES = 4'd10;
+
+  logic              req_copy;
+  logic [1:0]        op_copy;
+  logic [2:0]        slice_copy;
+  logic [8:0]        addr_copy;
+  logic [3:0]        data_copy;
+  logic [15:0][19:0] start_copy;
+  logic [15:0][19:0] end_copy;
+
   phase_t      phase;
   logic        all_ready;
   logic        done;
   logic [31:0] rdata;
   logic [15:0] pending;
-  logic [1:0]  settle;
+  logic [3:0]  settle;
+  logic [7:0]  ready_delay;
   logic        busy;
   logic        taken;
   logic        fresh;
@@ -56,25 +68,34 @@ module saida_ctl_bridge (
   logic        issue;
   logic        payload_clk;
   logic [31:0] rdata_masked;
-  logic [31:0] rdata_or;
 
-  // slice status, gathered from the stages under the slices
-  always_comb begin
-    rdata_or = 32'd0;
-    for (int k = 0; k < 8; k++) begin
-      rdata_or = rdata_or | slice_rdata[k];
-    end
+  // core_clk copies of the configuration registers
+  // The bridge reads only these. Each crossing from cfg_clk is then one short
+  // register-to-register path, and any hold delay that it needs goes on the
+  // copy's input, which no core_clk path shares.
+  always_ff @(posedge clk) begin
+    req_copy   <= req;
+    op_copy    <= req_op;
+    slice_copy <= req_slice;
+    addr_copy  <= req_addr;
+    data_copy  <= req_data;
+    start_copy <= profile_start;
+    end_copy   <= profile_end;
   end
 
+  // end of the status chain
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       all_ready <= 1'b0;
       done      <= 1'b0;
     end else begin
-      all_ready <= &slice_ready;
-      done      <= |slice_done;
+      all_ready <= chain_ready;
+      done      <= chain_done;
     end
-    rdata <= rdata_or;
+  end
+
+  always_ff @(posedge clk) begin
+    rdata <= chain_rdata;
   end
 
   // lowest pending profile goes first
@@ -90,35 +111,33 @@ module saida_ctl_bridge (
   assign send_mask = 16'd1 << send_index;
 
   // request arbitration
-  assign fresh = req & ~taken & ~ack;
-  assign take_profile = fresh & (req_op == 2'd0);
+  assign fresh = req_copy & ~taken & ~ack;
+  assign take_profile = fresh & (op_copy == 2'd0);
   assign send_profile = (phase != WAIT_SLICES) & (pending != 16'd0) & ~busy;
-  assign start_op = fresh & (req_op != 2'd0) & ready & ~busy & (pending == 16'd0);
+  assign start_op = fresh & (op_copy != 2'd0) & ready & ~busy & (pending == 16'd0);
   assign issue = send_profile | start_op;
 
-  assign op_ack = busy & done & taken & req;
-  assign profile_ack = taken & req & (req_op == 2'd0) & ~ack & ready & (pending == 16'd0) & (settle == 2'd0);
+  assign op_ack = busy & done & taken & req_copy;
+  assign profile_ack = taken & req_copy & (op_copy == 2'd0) & ~ack & ready & (pending == 16'd0) & (settle == 4'd0);
 
-  assign rdata_masked = (req_op == 2'd2) ? (rdata & 32'h0000_010f) : rdata;
+  assign rdata_masked = (op_copy == 2'd2) ? (rdata & 32'h0000_010f) : rdata;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase       <= WAIT_SLICES;
       ready       <= 1'b0;
-      smp_ready_q <= 1'b0;
       pending     <= 16'hffff;
-      settle      <= 2'd0;
+      settle      <= 4'd0;
       busy        <= 1'b0;
       taken       <= 1'b0;
       issue_valid <= 1'b0;
       ack_rdata   <= 32'd0;
       // an operation in flight ends here, with SLVERR unless it is a
       // profile write, which the resend after this reset delivers
-      ack         <= req;
-      ack_error   <= (req_op != 2'd0);
+      ack         <= req_copy;
+      ack_error   <= (op_copy != 2'd0);
       clear_all   <= clear_all | cfg_in_reset;
     end else begin
-      smp_ready_q <= ready;
       issue_valid <= issue;
 
       case (phase)
@@ -128,7 +147,7 @@ module saida_ctl_bridge (
           end
         end
         RESEND: begin
-          if ((pending == 16'd0) && (settle == 2'd0)) begin
+          if ((pending == 16'd0) && (settle == 4'd0)) begin
             phase     <= RUN;
             ready     <= 1'b1;
             clear_all <= 1'b0;
@@ -138,17 +157,18 @@ module saida_ctl_bridge (
         end
       endcase
 
+      // a profile write taken before ready is sent again, even if the
+      // resend already carried its profile
       if (send_profile) begin
-        pending <= (pending & ~send_mask) | ({16{take_profile}} & (16'd1 << req_addr[3:0]));
+        pending <= (pending & ~send_mask) | ({16{take_profile}} & (16'd1 << addr_copy[3:0]));
       end else if (take_profile) begin
-        pending <= pending | (16'd1 << req_addr[3:0]);
+        pending <= pending | (16'd1 << addr_copy[3:0]);
       end
 
-      // a profile write is held by every slice three cycles after issue
       if (send_profile) begin
-        settle <= 2'd3;
-      end else if (settle != 2'd0) begin
-        settle <= settle - 2'd1;
+        settle <= SETTLE_CYCLES;
+      end else if (settle != 4'd0) begin
+        settle <= settle - 4'd1;
       end
 
       if (start_op) begin
@@ -157,13 +177,13 @@ module saida_ctl_bridge (
         busy <= 1'b0;
       end
 
-      if (!req) begin
+      if (!req_copy) begin
         taken <= 1'b0;
       end else if (take_profile || start_op) begin
         taken <= 1'b1;
       end
 
-      if (!req) begin
+      if (!req_copy) begin
         ack <= 1'b0;
       end else if (op_ack || profile_ack) begin
         ack       <= 1'b1;
@@ -178,6 +198,20 @@ module saida_ctl_bridge (
     end
   end
 
+  // smp_ready follows ready by the control chain's eight hops, as does every
+  // slice's ctl_accept; keep holds the delay apart from the chain's accept
+  // registers, which carry the same values
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_delay <= 8'd0;
+    end else begin
+      ready_delay <= {ready_delay[6:0], ready};
+    end
+  end
+
+  assign smp_ready_q = ready_delay[7];
+
   // issue payload, loaded only with an operation
   saida_clock_gate u_payload_gate (
     .clk  (clk),
@@ -191,12 +225,12 @@ module saida_ctl_bridge (
       issue_op    <= 2'd0;
       issue_slice <= 3'd0;
       issue_addr  <= {5'd0, send_index};
-      issue_data  <= {profile_end[send_index], profile_start[send_index]};
+      issue_data  <= {end_copy[send_index], start_copy[send_index]};
     end else begin
-      issue_op    <= req_op;
-      issue_slice <= req_slice;
-      issue_addr  <= req_addr;
-      issue_data  <= {36'd0, req_data};
+      issue_op    <= op_copy;
+      issue_slice <= slice_copy;
+      issue_addr  <= addr_copy;
+      issue_data  <= {36'd0, data_copy};
     end
   end
 

@@ -43,27 +43,38 @@ module saida_mbt (
 
   logic               cfg_clk;
   logic               core_mask_n;
+  logic               core_outputs_on;
   logic               core_run;
   logic               core_run_east;
   logic               cfg_mask_n;
   logic               cfg_run;
+  logic               cfg_in_reset;
   logic               divider_hold;
 
   logic [7:0]         slice_rst_n;
   logic [7:0][47:0]   slice_ts;
-  logic [7:0]         ctl_valid;
   logic [7:0]         ctl_sel;
-  logic [7:0][1:0]    ctl_op;
-  logic [7:0][8:0]    ctl_addr;
-  logic [7:0][39:0]   ctl_data;
   logic [7:0]         ctl_accept;
-  logic [7:0]         ctl_clear_all;
   logic [7:0]         sts_ready;
   logic [7:0]         sts_done;
   logic [7:0][31:0]   sts_rdata;
-  logic [7:0]         slice_ready;
-  logic [7:0]         slice_done;
-  logic [7:0][31:0]   slice_rdata;
+
+  // control chain, index 8 being the bridge and index k the stage under slice k
+  logic [8:0]         ctl_valid;
+  logic [8:0][1:0]    ctl_op;
+  logic [8:0][2:0]    ctl_slice;
+  logic [8:0][8:0]    ctl_addr;
+  logic [8:0][39:0]   ctl_data;
+  logic [8:0]         hop_accept;
+  logic [8:0]         ctl_clear_all;
+  logic [2:0]         unused_last_slice;
+  logic               unused_last_accept;
+
+  // status chain, stage k taking index k and driving index k+1
+  logic [8:0]         chain_ready;
+  logic [8:0]         chain_done;
+  logic [8:0][31:0]   chain_rdata;
+
   logic [7:0]         rec_valid;
   logic [7:0]         rec_ready;
   logic [7:0][127:0]  rec_data;
@@ -79,14 +90,8 @@ module saida_mbt (
   logic               unused_first_ready;
   logic [47:0]        unused_last_horizon;
 
-  logic               issue_valid;
-  logic [1:0]         issue_op;
-  logic [2:0]         issue_slice;
-  logic [8:0]         issue_addr;
-  logic [39:0]        issue_data;
   logic               core_ready;
   logic               smp_ready_q;
-  logic               clear_all;
 
   logic               req;
   logic [1:0]         req_op;
@@ -114,6 +119,7 @@ module saida_mbt (
     .core_run_east (core_run_east),
     .cfg_mask_n    (cfg_mask_n),
     .cfg_run       (cfg_run),
+    .cfg_in_reset  (cfg_in_reset),
     .divider_hold  (divider_hold)
   );
 
@@ -124,6 +130,11 @@ module saida_mbt (
     .cfg_clk   (cfg_clk),
     .cfg_phase (cfg_phase)
   );
+
+  // The export and the bridge leave reset with core_run_east, one edge after
+  // the mask releases, so after a reset low across a single edge they would
+  // show their state from before it for one cycle. Their outputs wait for it.
+  assign core_outputs_on = core_mask_n & core_run_east;
 
   // timestamp
   saida_ts_pipe u_ts_pipe (
@@ -366,6 +377,10 @@ module saida_mbt (
   end
 
   // band stages and merge chain, one of each under every slice
+  assign chain_ready[0] = 1'b1;
+  assign chain_done[0] = 1'b0;
+  assign chain_rdata[0] = 32'd0;
+
   for (genvar k = 0; k < 8; k++) begin : g_band
 
     saida_ctl_stage #(
@@ -375,13 +390,13 @@ module saida_mbt (
       .scan_en       (scan_en),
       .core_run      (core_run),
       .rst_n         (slice_rst_n[k]),
-      .issue_valid   (issue_valid),
-      .issue_op      (issue_op),
-      .issue_slice   (issue_slice),
-      .issue_addr    (issue_addr),
-      .issue_data    (issue_data),
-      .accept        (core_ready),
-      .clear_all     (clear_all),
+      .in_valid      (ctl_valid[k+1]),
+      .in_op         (ctl_op[k+1]),
+      .in_slice      (ctl_slice[k+1]),
+      .in_addr       (ctl_addr[k+1]),
+      .in_data       (ctl_data[k+1]),
+      .in_accept     (hop_accept[k+1]),
+      .in_clear_all  (ctl_clear_all[k+1]),
       .ctl_valid     (ctl_valid[k]),
       .ctl_sel       (ctl_sel[k]),
       .ctl_op        (ctl_op[k]),
@@ -389,12 +404,17 @@ module saida_mbt (
       .ctl_data      (ctl_data[k]),
       .ctl_accept    (ctl_accept[k]),
       .ctl_clear_all (ctl_clear_all[k]),
+      .out_slice     (ctl_slice[k]),
+      .out_accept    (hop_accept[k]),
       .sts_ready     (sts_ready[k]),
       .sts_done      (sts_done[k]),
       .sts_rdata     (sts_rdata[k]),
-      .ready_q       (slice_ready[k]),
-      .done_q        (slice_done[k]),
-      .rdata_q       (slice_rdata[k])
+      .up_ready      (chain_ready[k]),
+      .up_done       (chain_done[k]),
+      .up_rdata      (chain_rdata[k]),
+      .ready_q       (chain_ready[k+1]),
+      .done_q        (chain_done[k+1]),
+      .rdata_q       (chain_rdata[k+1])
     );
 
     if (k == 0) begin : g_first
@@ -445,9 +465,12 @@ module saida_mbt (
 
   end
 
-  // node 0 has no upstream and the export needs no horizon
+  // node 0 has no upstream, the export needs no horizon, and stage 0
+  // forwards nothing
   assign unused_first_ready = node_ready[0];
   assign unused_last_horizon = node_horizon[7];
+  assign unused_last_slice = ctl_slice[0];
+  assign unused_last_accept = hop_accept[0];
 
   // export
   saida_export u_export (
@@ -465,7 +488,7 @@ module saida_mbt (
     .records_exported (records_exported)
   );
 
-  assign m_axis_tvalid = export_valid & core_mask_n;
+  assign m_axis_tvalid = export_valid & core_outputs_on;
   assign m_axis_tkeep = {{16{export_pair}}, 16'hffff};
   assign m_axis_tlast = 1'b1;
 
@@ -474,7 +497,7 @@ module saida_mbt (
     .clk           (core_clk),
     .rst_n         (core_run_east),
     .scan_en       (scan_en),
-    .cfg_in_reset  (~cfg_run),
+    .cfg_in_reset  (cfg_in_reset),
     .req           (req),
     .req_op        (req_op),
     .req_slice     (req_slice),
@@ -485,20 +508,22 @@ module saida_mbt (
     .ack_rdata     (ack_rdata),
     .profile_start (profile_start),
     .profile_end   (profile_end),
-    .slice_ready   (slice_ready),
-    .slice_done    (slice_done),
-    .slice_rdata   (slice_rdata),
-    .issue_valid   (issue_valid),
-    .issue_op      (issue_op),
-    .issue_slice   (issue_slice),
-    .issue_addr    (issue_addr),
-    .issue_data    (issue_data),
+    .chain_ready   (chain_ready[8]),
+    .chain_done    (chain_done[8]),
+    .chain_rdata   (chain_rdata[8]),
+    .issue_valid   (ctl_valid[8]),
+    .issue_op      (ctl_op[8]),
+    .issue_slice   (ctl_slice[8]),
+    .issue_addr    (ctl_addr[8]),
+    .issue_data    (ctl_data[8]),
     .ready         (core_ready),
     .smp_ready_q   (smp_ready_q),
-    .clear_all     (clear_all)
+    .clear_all     (ctl_clear_all[8])
   );
 
-  assign smp_ready = smp_ready_q & core_mask_n;
+  assign hop_accept[8] = core_ready;
+
+  assign smp_ready = smp_ready_q & core_outputs_on;
 
   // configuration registers
   saida_axil_regs u_axil_regs (

@@ -8,8 +8,11 @@ module saida_reset_ctrl (
   output logic core_run_east,
   output logic cfg_mask_n,
   output logic cfg_run,
+  output logic cfg_in_reset,
   output logic divider_hold
 );
+
+  logic cfg_run_copy;
 
   // output masks, asserted at once
   saida_reset_sync u_core_mask (
@@ -42,6 +45,13 @@ module saida_reset_ctrl (
     core_run_east <= core_run;
   end
 
-  assign divider_hold = ~core_run & ~cfg_run;
+  // core_clk copy of cfg_run for the bridge and the divider, taken like every
+  // other cfg_clk signal that core_clk logic reads
+  always_ff @(posedge core_clk) begin
+    cfg_run_copy <= cfg_run;
+  end
+
+  assign cfg_in_reset = ~cfg_run_copy;
+  assign divider_hold = ~core_run & ~cfg_run_copy;
 
 endmodule
