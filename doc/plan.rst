@@ -76,19 +76,56 @@ from ``core_run``, the output of the core domain's second synchronizer, and
 from the ``core_clk`` copy of ``cfg_run`` (Configuration crossing), so a
 change of ``cfg_run`` reaches it one core cycle later.
 
-There are eight scan chains. Chain ``i`` starts at ``scan_in[i]``, passes
-the top's own scan flip-flops of the chain and then chain ``i`` of slices 0
-to 7 in turn, and leaves at ``scan_out[i]``. Every slice scan input is
+There are eight scan chains. Chain ``i`` starts at ``scan_in[i]`` and runs
+east along the band: through a segment of the top's own scan flip-flops in
+each gap between slices, chain ``i`` of each slice in turn, and a last segment
+in the east region, and leaves at ``scan_out[i]``. Every slice scan input is
 driven by a lockup latch on ``core_clk``, open while the clock is low, so
 that a slice whose clock arrives later than the sender's cannot take the
 next bit. The latch input is the upstream scan output ANDed with
 ``scan_en``, so every slice scan input holds at 0 in functional mode. The
 latches and their gates are part of the RTL. The flow replaces the top's
-flip-flops with scan flip-flops after synthesis and stitches the top's
-segment of each chain between ``scan_in[i]`` and the gate ahead of slice 0.
-The flip-flops' scan inputs are timed in functional mode too, with 472 ps
-from the pin (909 - 410 - 27), so each segment starts at the flip-flop
-nearest its ``scan_in`` pin.
+flip-flops with scan flip-flops after synthesis and stitches them into the
+chains by position. Segment ``k`` of every chain takes the flip-flops of the
+band between the middles of slices ``k-1`` and ``k`` (from the west edge for
+``k`` = 0, the east region for the last), dealt to the eight chains in
+compact blocks by ``x``, ``cfg_clk``'s flip-flops last, and runs from slice
+``k-1``'s scan output (``scan_in[i]`` for ``k`` = 0) to the gate ahead of
+slice ``k`` (``scan_out[i]`` after slice 7). Once the clock tree stands the
+flip-flops of each segment are reordered so that those on one leaf clock net
+follow each other. A segment then crosses between clock branches only at a
+few hops, and a chain steps from ``core_clk`` to ``cfg_clk`` once.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The top's ``core_clk`` is distributed by a designed spine. A root buffer in
+the channel beside the clock pin, between slices 3 and 4, drives a trunk
+down to the band. There a balanced binary tree runs along the band, with one
+node over each half, quarter and eighth of the slice row (124.416 um), so
+every path from the root to a slice is the same run of wire and buffers. The
+node over a pair of slices drives their ``core_clk`` pins, which stand on
+the slices' south edges at the middle, and two nodes over the single slices.
+The node over a slice drives two taps over its halves. Each tap drives the
+clock gates below it and one buffer for its ungated registers, and ordinary
+clock trees are built only below those buffers and below the gates. The east
+region has a tap of its own on the node over slice 7, and the divider's
+clock gate hangs on the same node. Paths between a slice and the band
+registers under it therefore share the clock path down to the node over
+their pair of slices, and paths along the band share it down to the nodes
+above both ends.
+
+The slice's registers see its pin's arrival plus its own insertion delay
+(about 240 ps at SS), one node and one tap deeper than the band's registers.
+Buffers ahead of every tap, then ahead of each slice pin, bring the slices'
+registers to the mean arrival of the band's, and delay buffers ahead of each
+clock gate or leaf buffer bring the band's register groups to within a few
+picoseconds of each other. The spine's wire costs about 0.62 ps a micron at
+SS whether it is buffered every 60 or every 124 um, so its nodes drive up to
+130 um each. A slice's pin is about 640 um of wire from the clock pin, so the
+insertion delay at SS is about 450 ps to a slice's pin and about 680 ps to a
+register (third clock spine trial on top-7's placement), more than the aim of
+half the period. No clock net is repaired after the balancing.
 
 Slice pipeline
 --------------

@@ -28,8 +28,17 @@ saida_mbt_SCAN_NOT_LAST := *.meta?_DFF*
 saida_mbt_PLACE_DENSITY := 0.60
 
 saida_mbt_LIBS_SS := $(call kit_libs,SS,$(LIB_FLAVOURS)) $(SLICE_LIB_SS)
+# Data nets longer than this are buffered at placement and after the tree.
+# A BUFx4 at SS (about 0.6 kohm) driving 200 um of M4 (20.3 ohm/um and
+# 0.189 fF/um in the platform's RC) reaches about 240 ps of slew at the far
+# end, inside the 320 ps limit less the 20% margin.
+saida_mbt_DATA_MAX_WIRE := 200
+# slew and capacitance margin of every repair, in percent
+saida_mbt_SLEW_MARGIN := 20
+
 saida_mbt_ENV := DESIGN=saida_mbt OUT=$(saida_mbt_OUT) SDC=$(saida_mbt_SDC) SHIFT_SDC=$(saida_mbt_SHIFT_SDC) \
   TOP_FLOW=$(TOP_FLOW) MACRO_LEFS='$(SLICE_LEF)' LIBS='$(saida_mbt_LIBS_SS)' \
+  DATA_MAX_WIRE=$(saida_mbt_DATA_MAX_WIRE) SLEW_MARGIN=$(saida_mbt_SLEW_MARGIN) \
   SCAN_CHAINS=$(saida_mbt_SCAN_CHAINS) SCAN_EXCLUDE='$(saida_mbt_SCAN_EXCLUDE)' \
   SCAN_NOT_LAST='$(saida_mbt_SCAN_NOT_LAST)' PLACE_DENSITY=$(saida_mbt_PLACE_DENSITY) DONT_USE='$(PLACE_DONT_USE)'
 
@@ -109,15 +118,14 @@ saida_mbt_CLOCK_LAYERS := M4-M7
 # clock tree
 saida_mbt_CTS_BUFFERS := BUFx12_ASAP7_75t_L
 saida_mbt_CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
-saida_mbt_CLOCK_MAX_WIRE := 60
-saida_mbt_DATA_MAX_WIRE := 200
+# spine segments: about 0.62 ps a micron at SS whether cut at 60 or 124 um,
+# so the longer cut saves stages (trial on top-7's placement)
+saida_mbt_CLOCK_MAX_WIRE := 130
 saida_mbt_CLOCK_DELAY_BUFFER := BUFx4f_ASAP7_75t_L
 saida_mbt_CLOCK_DELAY_STEP := 18
 # register groups are padded up to this percentile of the groups' arrivals
 saida_mbt_CLOCK_LEVEL_PERCENTILE := 95
 saida_mbt_SETUP_MARGIN := 5
-# slew and capacitance margin of the repairs after the tree, in percent
-saida_mbt_SLEW_MARGIN := 20
 saida_mbt_HOLD_MARGIN := 8
 saida_mbt_HOLD_CELLS := HB*xp67_ASAP7_75t_L
 saida_mbt_SETUP_ITERATIONS := 1500
@@ -137,8 +145,8 @@ saida_mbt_BACKEND_ENV := $(saida_mbt_ENV) LIBS= \
   FAST_LIBS='$(call kit_libs,FF,$(LIB_FLAVOURS)) $(SLICE_LIB_FF)' \
   SIGNAL_LAYERS=$(saida_mbt_SIGNAL_LAYERS) CLOCK_LAYERS=$(saida_mbt_CLOCK_LAYERS) \
   CTS_BUFFERS='$(saida_mbt_CTS_BUFFERS)' CTS_ROOT_BUFFER=$(saida_mbt_CTS_ROOT_BUFFER) \
-  CLOCK_MAX_WIRE=$(saida_mbt_CLOCK_MAX_WIRE) DATA_MAX_WIRE=$(saida_mbt_DATA_MAX_WIRE) CLOCK_DELAY_BUFFER=$(saida_mbt_CLOCK_DELAY_BUFFER) \
-  CLOCK_DELAY_STEP=$(saida_mbt_CLOCK_DELAY_STEP) CLOCK_LEVEL_PERCENTILE=$(saida_mbt_CLOCK_LEVEL_PERCENTILE) SLICE_VIEWS_FROM=$(VIEWS_FROM) SETUP_MARGIN=$(saida_mbt_SETUP_MARGIN) SLEW_MARGIN=$(saida_mbt_SLEW_MARGIN) \
+  CLOCK_MAX_WIRE=$(saida_mbt_CLOCK_MAX_WIRE) CLOCK_DELAY_BUFFER=$(saida_mbt_CLOCK_DELAY_BUFFER) \
+  CLOCK_DELAY_STEP=$(saida_mbt_CLOCK_DELAY_STEP) CLOCK_LEVEL_PERCENTILE=$(saida_mbt_CLOCK_LEVEL_PERCENTILE) SLICE_VIEWS_FROM=$(VIEWS_FROM) SETUP_MARGIN=$(saida_mbt_SETUP_MARGIN) \
   HOLD_MARGIN=$(saida_mbt_HOLD_MARGIN) HOLD_CELLS='$(saida_mbt_HOLD_CELLS)' \
   SETUP_ITERATIONS=$(saida_mbt_SETUP_ITERATIONS) HOLD_BUFFER_PERCENT=$(saida_mbt_HOLD_BUFFER_PERCENT) \
   ROUTE_ADJUSTMENT=$(saida_mbt_ROUTE_ADJUSTMENT) DECAP_CELLS='$(saida_mbt_DECAP_CELLS)' \
@@ -147,7 +155,7 @@ saida_mbt_BACKEND_ENV := $(saida_mbt_ENV) LIBS= \
 # clock tree, balanced to the slices' insertion delay, and setup repair,
 # with the slow corner alone
 $(saida_mbt_OUT)/cts/inputs.sha: FORCE
-	$(call stamp,$(TOP_FLOW)/cts.tcl flow/scripts/scan_reorder.tcl flow/scripts/open.tcl flow/scripts/checks.tcl flow/scripts/corners.tcl \
+	$(call stamp,$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_report.tcl flow/scripts/scan_reorder.tcl flow/scripts/open.tcl flow/scripts/checks.tcl flow/scripts/corners.tcl \
 	  flow/scripts/reports.tcl $(saida_mbt_SDC) $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF),$(saida_mbt_BACKEND_ENV))
 
 $(saida_mbt_OUT)/cts/saida_mbt.odb: $(saida_mbt_OUT)/cts/inputs.sha $(saida_mbt_OUT)/place/saida_mbt.odb
@@ -169,7 +177,7 @@ $(saida_mbt_OUT)/hold/saida_mbt.odb: $(saida_mbt_OUT)/hold/inputs.sha $(saida_mb
 
 # global route, reported at the slow corner
 $(saida_mbt_OUT)/route/global.sha: FORCE
-	$(call stamp,$(TOP_FLOW)/groute.tcl flow/scripts/open.tcl flow/scripts/checks.tcl flow/scripts/corners.tcl \
+	$(call stamp,$(TOP_FLOW)/groute.tcl $(TOP_FLOW)/clock_report.tcl flow/scripts/open.tcl flow/scripts/checks.tcl flow/scripts/corners.tcl \
 	  flow/scripts/reports.tcl $(saida_mbt_SDC) $(SLICE_LEF) $(SLICE_LIB_SS),$(saida_mbt_BACKEND_ENV))
 
 $(saida_mbt_OUT)/route/saida_mbt_grt.odb: $(saida_mbt_OUT)/route/global.sha $(saida_mbt_OUT)/hold/saida_mbt.odb
@@ -177,7 +185,7 @@ $(saida_mbt_OUT)/route/saida_mbt_grt.odb: $(saida_mbt_OUT)/route/global.sha $(sa
 
 # detailed routing, fill, extraction and timing at the slow corner
 $(saida_mbt_OUT)/route/inputs.sha: FORCE
-	$(call stamp,$(TOP_FLOW)/route.tcl $(TOP_FLOW)/layer_rc.tcl flow/scripts/open.tcl flow/scripts/checks.tcl flow/scripts/corners.tcl \
+	$(call stamp,$(TOP_FLOW)/route.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/layer_rc.tcl flow/scripts/open.tcl flow/scripts/checks.tcl flow/scripts/corners.tcl \
 	  flow/scripts/reports.tcl $(saida_mbt_SDC) $(SLICE_LEF) $(SLICE_LIB_SS),$(saida_mbt_BACKEND_ENV))
 
 $(saida_mbt_OUT)/final/saida_mbt.odb: $(saida_mbt_OUT)/route/inputs.sha $(saida_mbt_OUT)/route/saida_mbt_grt.odb

@@ -500,3 +500,89 @@ bench, coverage, equiv, grid, macros, parasitics, corners, gatesim, rtl,
 power, mutants, routing and ir. The worst hold at every corner is now from slice 1's
 ``rec_horizon`` outputs into node 1's input buffer, since the slices came
 12 ps after the registers' mean once setup repair had moved it.
+
+Clock spine trials on top-7's placement
+---------------------------------------
+
+The top's clock is now a designed structure (``flow/top/cts.tcl``): a root
+buffer in the channel beside the clock pin drives the trunk down to the
+band, where a balanced binary tree runs along it with one node over each
+half, quarter and eighth of the slice row. The node over a pair of slices
+drives the two slices' clock pins, and the node over a slice drives two taps
+over its halves. A tap drives the clock gates below it and one buffer for
+its ungated registers, and the stock tree builder builds only the trees
+under those buffers and under the gates. The east region has a tap of its
+own on the node over slice 7, with the divider's gate beside it. The script
+was tried on top-7's placement, with slice-7's views and the old scan
+stitch, up to the end of the balancing, without setup repair
+(``build/trial-spine``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Register clock arrival at SS (ps)
+     - Slices against the registers (ps)
+     - Delay buffers
+   * - 1
+     - repeaters every 60 um, slices on the node over each slice, gates as
+       sinks of the taps' trees
+     - 712 to 795, mean 733
+     - +15 to +21
+     - 590 levelling, 5 ahead of each tap
+   * - 2
+     - repeaters every 130 um, slices on the node over each pair, gates on
+       the taps, delay cells ahead of the taps and slice pins, the divider's
+       gate climbing the spine
+     - 603 to 832, mean 662
+     - +13 to +104
+     - 296 levelling
+   * - 3
+     - as 2, the tree's own buffer ahead of the taps and slice pins, the
+       divider's gate on the node over slice 7
+     - 661 to 749, mean 677
+     - +5 to +8
+     - 419 levelling, 3 ahead of each tap
+
+In trial 1 every stage of the spine took about 33 ps for 50 um, and in the
+later trials about 75 ps for 124 um, so the spine costs about 0.62 ps a
+micron at SS however it is cut, and the longer cut saves stages. In trial 2
+the divider's gate, which climbed two nets while cfg_clk's registers came
+late, put its wire to the east region on the node that also feeds slices 6
+and 7, which then came 85 ps late, and a BUFx4f delay cell driving a slice's
+clock pin or a tap's wire took 55 to 200 ps. Trial 3 uses the tree's
+BUFx12 there and keeps the divider's gate on the node over slice 7, where
+cfg_clk's registers came 8.4 ps before core_clk's without padding. Its
+registers by tap at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Arrival (ps)
+   * - ungated, under the 16 taps of the slice row
+     - 1,437
+     - 663.9 to 695.0
+   * - behind clock gates, under the 16 taps
+     - 4,088
+     - 661.0 to 692.6
+   * - east region, ungated
+     - 106
+     - 700.9 to 710.8
+   * - east region, behind gates
+     - 828
+     - 676.8 to 692.6
+   * - cfg_clk
+     - 760
+     - 656.5 to 672.8
+
+The slices' pins came at 452 to 455 ps, so their registers sat 5 to 8 ps
+after the top's mean of 676.5 ps. The east region's ungated registers, on a
+tap 85 um from its node and spread over the region's full height, come
+about 30 ps late. The spine reaches a slice's pin through about 640 um of
+wire from the clock pin, which at these layers' resistance is most of the
+insertion delay, so the aim of an insertion well under half the period is
+not met by this structure; the paths between a slice and the band under it
+now share the clock path down to the node over their pair of slices.

@@ -35,7 +35,7 @@ lib = { slow = "build/saida_slice/views/saida_slice_SS.lib", typical = "build/sa
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flip-flops after synthesis and stitches the top's own segment of each chain from scan_in to the lockup latch gate of slice 0; the lockup latches and their gates are in the RTL"
+reason = "the flow swaps in scan flip-flops after synthesis and stitches the top's own segments of each chain into it, one from scan_in to the lockup latch gate of slice 0, one from each slice's scan_out to the next slice's gate, and one from the last slice to scan_out; the lockup latches and their gates are in the RTL"
 
 [[allow]]
 what = "latch"

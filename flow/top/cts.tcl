@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../scripts/open.tcl
 source [file dirname [info script]]/../scripts/corners.tcl
 source [file dirname [info script]]/../scripts/reports.tcl
+source [file dirname [info script]]/clock_report.tcl
 
 set design $::env(DESIGN)
 set reports $::env(OUT)/reports
@@ -12,30 +13,10 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)
 
-# The slices' clock pins leave the tree builder. Left on, it puts them on
-# one macro tree with the clock gates and pads that tree with thousands of
-# delay buffers against the slices' insertion delay.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm core_clk] getNet]
-set slice_pins {}
-foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend slice_pins [list [lindex [$iterm getAvgXY] 1] $iterm]
-  }
-}
-set slice_pins [lmap entry [lsort -integer -index 0 $slice_pins] {lindex $entry 1}]
-foreach iterm $slice_pins {
-  $iterm disconnect
-}
-
-# register tree
-# The tree's root stands in the channel between slices 3 and 4 below the
-# clock pin, and its upper levels run along the band.
 repair_clock_inverters
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
-set register_loads [$clock_net getITerms]
-set_propagated_clock [all_clocks]
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -46,95 +27,229 @@ proc driver_of {net} {
   return NULL
 }
 
-# Takes a buffer out, its loads back on its input net.
-proc bypass {buffer} {
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
+proc place_near {inst x y} {
+  set row_height [[[$inst getMaster] getSite] getHeight]
+  $inst setLocation [expr {round($x)}] [expr {round($y) / $row_height * $row_height}]
+  $inst setPlacementStatus PLACED
 }
 
-# The builder's latency balancing sees the divider's clock gate as a leaf,
-# since cfg_clk's tree below it is another clock, and pads its input with
-# about 600 ps of delay buffers. They come out, and cfg_clk is balanced below
-# with the slices.
+proc new_clock_buffer {master name net x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  # a net named as an instance reads in SPEF as that instance's pin
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  place_near $buffer $x $y
+  return $buffer
+}
+
+# Moves the loads of a net behind a new buffer placed at (x, y), and
+# returns the buffer.
+proc insert_ahead {loads master name x y} {
+  set buffer [new_clock_buffer $master $name [[lindex $loads 0] getNet] $x $y]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $buffer
+}
+
+# Repeaters on a run from (x0, y0) to loads at (x1, y1), one every
+# CLOCK_MAX_WIRE, along y0 first and then along x1, so that none lands on a
+# slice. They stand evenly, so that mirrored runs get the same delay.
+set repeater_count 0
+proc repeat_run {loads x0 y0 x1 y1} {
+  global repeater_count dbu
+  set rise [expr {abs($y0 - $y1)}]
+  set length [expr {abs($x1 - $x0) + $rise}]
+  set count [expr {int(floor($length / double($dbu) / $::env(CLOCK_MAX_WIRE)))}]
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set distance [expr {$length * double($index) / ($count + 1)}]
+    set run [expr {abs($x1 - $x0)}]
+    if {$distance <= $run} {
+      set x [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $run)}]
+    }
+    set buffer [insert_ahead $loads $::env(CTS_ROOT_BUFFER) clock_repeater_[incr repeater_count] $x $y]
+    set loads [list [$buffer findITerm A]]
+  }
+}
+
+# floorplan by query: the slice row, the band below it and the east region
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend slices [list [lindex [$inst getLocation] 0] $inst]
+  }
+}
+set slices [lmap entry [lsort -integer -index 0 $slices] {lindex $entry 1}]
+set first [[lindex $slices 0] getBBox]
+set last [[lindex $slices end] getBBox]
+set pitch [expr {[lindex [[lindex $slices 1] getLocation] 0] - [lindex [[lindex $slices 0] getLocation] 0]}]
+set channel [expr {$pitch - ([$first xMax] - [$first xMin])}]
+set row_left [expr {[$first xMin] - $channel / 2}]
+set row_right [expr {[$last xMax] + $channel / 2}]
+set core [$block getCoreArea]
+set spine_y [expr {([$core yMin] + [$first yMin]) / 2}]
+set port_box [[$block findBTerm core_clk] getBBox]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+puts [format "clock spine: slice row %.3f to %.3f um, pitch %.3f um, spine at y %.3f um, clock pin at x %.3f um" \
+  [expr {$row_left / double($dbu)}] [expr {$row_right / double($dbu)}] [expr {$pitch / double($dbu)}] \
+  [expr {$spine_y / double($dbu)}] [expr {$root_x / double($dbu)}]]
+if {abs($root_x - ($row_left + $row_right) / 2) > $channel} {
+  error "the clock pin is not at the middle of the slice row"
+}
+
+# the slices' clock pins and core_clk's own sinks leave the clock net
+set slice_pins {}
+foreach inst $slices {
+  set pin [$inst findITerm core_clk]
+  $pin disconnect
+  lappend slice_pins $pin
+}
 set divider [sta::sta_to_db_inst [lindex [get_cells -hierarchical -filter "ref_name =~ ICG*" *divider*] 0]]
 set divider_clock [$divider findITerm CLK]
-set removed 0
-while {[set driver [driver_of [$divider_clock getNet]]] ne "NULL" &&
-       [string match delaybuf_* [[$driver getInst] getName]]} {
-  bypass [$driver getInst]
-  incr removed
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {$iterm ne $divider_clock} {
+    lappend sinks $iterm
+  }
+  $iterm disconnect
 }
-puts "divider clock gate: $removed delay buffers removed"
 
-# clock gates
-# The builder puts core_clk's clock gates on a tree of their own, apart from
-# the registers, and clusters them up to 242 um wide; in top-6 that tree
-# ran 43 gates from eleven buffers along the band, its clock net repair
-# added wire buffers of 60 to 90 ps each on the long runs, and gated groups
-# came up to 300 ps after their neighbours at FF after routing (hold -97 ps
-# on scan hops out of them). Each gate on core_clk now hangs beside the
-# register tree's leaf buffer nearest to it, on that buffer's input net,
-# the gates' own tree is taken out, and the register groups are levelled
-# below.
-proc on_cfg_clk {inst divider} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set cell [$driver getInst]
-    if {$cell eq $divider} {
-      return 1
-    }
-    set input [$cell findITerm A]
-    if {$input eq "NULL"} {
-      set input [$cell findITerm CLK]
-    }
-    if {$input eq "NULL"} {
-      return 0
-    }
-    set net [$input getNet]
+# Spine. A root in the channel beside the clock pin drives the trunk down
+# to the band, where a balanced binary tree runs along it, one node over
+# each half, quarter and eighth of the slice row, so every path from the
+# root to a slice is the same run of wire and buffers. The node over a pair
+# of slices drives their clock pins, one buffer ahead of the band's
+# registers for the slices' own deeper trees, and the node over a slice
+# drives two taps over its halves. Each tap drives the clock gates below it
+# and a buffer for the ungated registers, which get a tree of their own.
+# Paths between a slice and the band under it share the spine down to the
+# pair's node.
+set node_count 0
+set taps {}
+set slice_nodes {}
+proc build_spine {net parent_x left right} {
+  global spine_y pitch node_count taps slice_nodes slice_pins tap_nodes
+  set x [expr {($left + $right) / 2}]
+  set node [new_clock_buffer $::env(CTS_ROOT_BUFFER) clock_spine_[incr node_count] $net $x $spine_y]
+  repeat_run [list [$node findITerm A]] $parent_x $spine_y $x $spine_y
+  set output [[$node findITerm Y] getNet]
+  if {$right - $left > 2.5 * $pitch} {
+    build_spine $output $x $left $x
+    build_spine $output $x $x $right
+    return
   }
-  return 0
+  if {$right - $left > 1.5 * $pitch} {
+    foreach pin $slice_pins {
+      set pin_x [lindex [$pin getAvgXY] 1]
+      if {$pin_x > $left && $pin_x < $right} {
+        $pin connect $output
+        lappend slice_nodes [list $node $pin]
+      }
+    }
+    build_spine $output $x $left $x
+    build_spine $output $x $x $right
+    return
+  }
+  foreach tap_x [list [expr {($left + $x) / 2}] [expr {($x + $right) / 2}]] {
+    set tap [new_clock_buffer $::env(CTS_BUFFERS) clock_tap_[llength $taps] $output $tap_x $spine_y]
+    lappend taps [list $tap_x $tap]
+  }
+  lappend tap_nodes [list $x $node]
 }
-set leaf_inputs {}
+set tap_nodes {}
+set root_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set root_y [expr {[$port_box yMin] - 2 * [[$root_master getSite] getHeight]}]
+set root [new_clock_buffer $::env(CTS_ROOT_BUFFER) clock_root $clock_net \
+  [expr {$root_x - [$root_master getWidth] / 2}] $root_y]
+set centre [new_clock_buffer $::env(CTS_ROOT_BUFFER) clock_spine_centre [[$root findITerm Y] getNet] $root_x $spine_y]
+set centre_net [[$centre findITerm Y] getNet]
+build_spine $centre_net $root_x $row_left $root_x
+build_spine $centre_net $root_x $root_x $row_right
+if {[llength $slice_nodes] != [llength $slices]} {
+  error "[llength $slice_nodes] of [llength $slices] slice clock pins found a spine node"
+}
+
+# The east region's registers get a tap of their own at their centroid, fed
+# from the node over the last slice like that slice's own taps, and the
+# divider's gate hangs on the same net.
+set east_sinks {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $sinks {
+  lassign [$iterm getAvgXY] ok x y
+  if {$x > $row_right} {
+    lappend east_sinks $iterm
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+}
+set east_x [expr {$sum_x / [llength $east_sinks]}]
+set east_y [expr {$sum_y / [llength $east_sinks]}]
+set last_node [lindex [lsort -real -index 0 $tap_nodes] end 1]
+lassign [$last_node getLocation] node_x node_y
+set east_tap [new_clock_buffer $::env(CTS_BUFFERS) clock_tap_east [[$last_node findITerm Y] getNet] $east_x $east_y]
+repeat_run [list [$east_tap findITerm A]] $node_x $spine_y $east_x $east_y
+$divider_clock connect [[$last_node findITerm Y] getNet]
+
+# Every sink goes on its nearest tap along the band, a clock gate on the
+# tap itself, a register or latch on the tap's register buffer.
+set register_buffers {}
+foreach entry [concat $taps [list [list 0 $east_tap]]] {
+  set tap [lindex $entry 1]
+  lassign [$tap getLocation] x y
+  dict set register_buffers $tap [new_clock_buffer $::env(CTS_BUFFERS) [$tap getName]_registers \
+    [[$tap findITerm Y] getNet] $x $y]
+}
+foreach iterm $sinks {
+  lassign [$iterm getAvgXY] ok x y
+  if {$x > $row_right} {
+    set tap $east_tap
+  } else {
+    set best ""
+    foreach entry $taps {
+      lassign $entry tap_x candidate
+      if {$best eq "" || abs($tap_x - $x) < [lindex $best 0]} {
+        set best [list [expr {abs($tap_x - $x)}] $candidate]
+      }
+    }
+    set tap [lindex $best 1]
+  }
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm connect [[$tap findITerm Y] getNet]
+  } else {
+    $iterm connect [[[dict get $register_buffers $tap] findITerm Y] getNet]
+  }
+}
+set tap_nets [lmap buffer [dict values $register_buffers] {[[$buffer findITerm Y] getNet] getName}]
+
+# every gated net gets a tree of its own, cfg_clk's too
+set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_*_core_clk_regs [$inst getName]]} {
-    lassign [$inst getLocation] x y
-    lappend leaf_inputs [list $x $y [[$inst findITerm A] getNet]]
-  }
-}
-if {![llength $leaf_inputs]} {
-  error "no leaf buffers of core_clk's register tree"
-}
-set rehung 0
-foreach inst [$block getInsts] {
-  if {$inst eq $divider || ![string match ICG* [[$inst getMaster] getName]] || [on_cfg_clk $inst $divider]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set best {}
-  foreach entry $leaf_inputs {
-    lassign $entry leaf_x leaf_y net
-    set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq {} || $gap < [lindex $best 0]} {
-      set best [list $gap $net]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output ne "NULL"} {
+      lappend gated_nets [$output getName]
     }
   }
-  set clock_pin [$inst findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect [lindex $best 1]
-  incr rehung
 }
+puts "clock spine: $node_count nodes, [llength $taps] taps and one east tap with [llength $east_sinks] sinks,\
+  $repeater_count repeaters, [llength $gated_nets] gated nets"
+
+# local trees under the taps and the gates
+# names go in as one string: a list would brace those with escaped brackets
+clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets] " "] -root_buf $::env(CTS_BUFFERS) \
+  -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+
 # buffers left without a load go, up the tree
 set pruned 0
 for {set changed 1} {$changed} {} {
@@ -154,45 +269,13 @@ for {set changed 1} {$changed} {} {
     }
   }
 }
-puts "clock gates: $rehung moved onto the register tree's leaf nets, $pruned buffers of their own tree removed"
-
-proc place_near {inst x y} {
-  set row_height [[[$inst getMaster] getSite] getHeight]
-  $inst setLocation [expr {round($x)}] [expr {round($y) / $row_height * $row_height}]
-  $inst setPlacementStatus PLACED
-}
-
-# Moves the loads of a net behind a new buffer placed at (x, y), and
-# returns the buffer.
-proc insert_ahead {loads master name x y} {
-  set block [ord::get_db_block]
-  set net [[lindex $loads 0] getNet]
-  set buffer [odb::dbInst_create $block $master $name]
-  # a net named as an instance reads in SPEF as that instance's pin
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  place_near $buffer $x $y
-  return $buffer
-}
+puts "clock tree: $pruned buffers left without a load removed"
 
 # register groups
-# The builder left core_clk's registers 163 ps apart at the slow corner
-# (top-6's first clock tree), whole gated branches early or late by a few
-# buffers, and hold repair then took 7,320 cells, most of them on the slice
-# outputs into the merge nodes' late input buffers. The registers behind one
-# clock gate, or else behind one leaf buffer, form a group. In top-6 a late
-# group moved its gate or leaf one net up the tree; that hung five leaf
-# buffers in the west on a net driven 250 um away, whose inputs then saw
-# 517 ps of slew after routing, and it narrowed the spread by 18 ps only.
-# Groups are now only padded: every group that comes early against the
-# CLOCK_LEVEL_PERCENTILE of the groups' arrivals gets delay buffers ahead of
-# its gate or leaf, and the few groups later than that stay as built.
+# The registers behind one clock gate, or else behind one leaf buffer, form
+# a group. Every group that comes early against the CLOCK_LEVEL_PERCENTILE
+# of the groups' arrivals gets delay buffers ahead of its gate or leaf; the
+# few later groups stay as built.
 proc group_head {inst} {
   set leaf ""
   set net [[$inst findITerm CLK] getNet]
@@ -257,11 +340,12 @@ proc level_target {offsets} {
   return [lindex $values [expr {int($::env(CLOCK_LEVEL_PERCENTILE) / 100.0 * ([llength $values] - 1))}]]
 }
 
-set level_step $::env(CLOCK_DELAY_STEP)
-set level_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
-set level_count 0
+set step $::env(CLOCK_DELAY_STEP)
+set delay_master $::env(CLOCK_DELAY_BUFFER)
+set delay_count 0
 set offsets [register_groups]
 puts "register groups: [dict size $offsets], [spread $offsets] against the mean"
+
 # two rounds: the first pads by the nominal step, the second takes up what
 # the step's estimate missed; a group is never padded past the target
 for {set round 0} {$round < 2} {incr round} {
@@ -269,8 +353,8 @@ for {set round 0} {$round < 2} {incr round} {
   set inserted 0
   dict for {head offset} $offsets {
     lassign [[$head getInst] getLocation] x y
-    for {set count 0} {$count < round(($target - $offset) / $level_step - 0.25)} {incr count} {
-      insert_ahead [list $head] $level_master clock_level_[incr level_count] $x $y
+    for {set count 0} {$count < round(($target - $offset) / $step - 0.25)} {incr count} {
+      insert_ahead [list $head] $delay_master clock_delay_[incr delay_count] $x $y
       incr inserted
     }
   }
@@ -279,171 +363,71 @@ for {set round 0} {$round < 2} {incr round} {
     $round $target $inserted [spread $offsets]]
 }
 
-# scan chains follow the built tree: flip-flops on one leaf net follow each
-# other, so that fewer hops see skew between branches and need hold delay
-source [file dirname [info script]]/../scripts/scan_reorder.tcl
-
-# Repeaters from a driver at (x0, y0) to loads at (x1, y1), one every
-# CLOCK_MAX_WIRE, along y0 first and then along x1, so that none lands on a
-# slice. Placed evenly, so that mirrored runs of the slice branch get the
-# same delay; repair_clock_nets, which did this in top-5, also cut nets of
-# the register tree that the tree builder had balanced and left its
-# registers 200 ps apart.
-set repeater_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
-set repeater_count 0
-proc repeat_run {loads x0 y0 x1 y1} {
-  global repeater_master repeater_count
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set rise [expr {abs($y0 - $y1)}]
-  set length [expr {abs($x1 - $x0) + $rise}]
-  set count [expr {int(floor($length / double($dbu) / $::env(CLOCK_MAX_WIRE)))}]
-  for {set index 1} {$index <= $count} {incr index} {
-    set distance [expr {$length * double($index) / ($count + 1)}]
-    if {$distance <= $rise} {
-      set x $x1
-      set y [expr {$y1 + ($y0 > $y1 ? $distance : -$distance)}]
-    } else {
-      set x [expr {$x1 + ($x0 > $x1 ? 1 : -1) * ($distance - $rise)}]
-      set y $y0
-    }
-    set buffer [insert_ahead $loads $repeater_master clock_repeater_[incr repeater_count] $x $y]
-    set loads [list [$buffer findITerm A]]
-  }
-}
-
-# slice branch
-# The slices' clock pins sit in a row at the middle of their north edges, in
-# pairs about the clock pin. A binary tree of buffers in the north strip,
-# each above the midpoint of the pins that it serves, gives every slice the
-# same wire from the clock pin. A driver above each pin takes the slice's
-# clock load.
-set branch_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
-set strip_y [expr {[lindex [[lindex $slice_pins 0] getAvgXY] 2] + 3 * [[$branch_master getSite] getHeight]}]
-set branch_count 0
-set slice_drivers {}
-
-proc build_branch {net pins parent_x parent_y} {
-  global branch_master strip_y branch_count slice_drivers
-  set xs [lmap pin $pins {lindex [$pin getAvgXY] 1}]
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-  set name slice_clock_[incr branch_count]
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $branch_master $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  place_near $buffer [expr {$x - [$branch_master getWidth] / 2}] $strip_y
-  repeat_run [list [$buffer findITerm A]] $parent_x $parent_y $x $strip_y
-  if {[llength $pins] == 1} {
-    [lindex $pins 0] connect $output
-    lappend slice_drivers $buffer
-    return
-  }
-  set half [expr {[llength $pins] / 2}]
-  build_branch $output [lrange $pins 0 [expr {$half - 1}]] $x $strip_y
-  build_branch $output [lrange $pins $half end] $x $strip_y
-}
-
-set port_box [[$block findBTerm core_clk] getBBox]
-set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-build_branch $clock_net $slice_pins $root_x $strip_y
-
 # balance
 # A slice's registers see its pin's arrival plus the slice's own insertion
-# delay, which its Liberty gives as the clock tree path of core_clk. At the
-# slow corner, delay buffers first go ahead of the register tree until every
-# slice is early, then ahead of each slice's driver until the slice meets the
-# registers' mean arrival within half a buffer; cfg_clk follows.
-proc slice_insertion {libs} {
-  set lib [lsearch -inline -glob $libs *saida_slice*]
-  set input [open $lib]
-  set text [read $input]
-  close $input
-  # found step by step: Tcl's regular expressions take one greediness for
-  # the whole expression, and a single pattern read 72.8 ps for 229.8
-  set start [string first {pin("core_clk")} $text]
-  if {$start < 0} {
-    set start [string first {pin(core_clk)} $text]
-  }
-  set path [expr {$start < 0 ? -1 : [string first max_clock_tree_path $text $start]}]
-  if {$path < 0 || ![regexp -start $path {values\("([-0-9.eE]+)"\)} $text -> value]} {
-    error "$lib gives no clock tree path for core_clk"
-  }
-  return $value
-}
-# Views of the placed slice are written with ideal clocks, so their arcs
-# carry no insertion delay, whatever clock tree path they state.
+# delay. At the slow corner, when the slices come late, every tap gets the
+# same delay buffers ahead of it; then each early slice gets buffers ahead
+# of its pin until it meets the registers' mean within half a buffer.
 if {$::env(SLICE_VIEWS_FROM) ne "place"} {
-  set insertion [dict create slow [slice_insertion $::env(SLOW_LIBS)] fast [slice_insertion $::env(FAST_LIBS)]]
+  set insertion [slice_insertion $::env(SLOW_LIBS)]
 } else {
-  set insertion {slow 0.0 fast 0.0}
+  # views of the placed slice are written with ideal clocks
+  set insertion 0.0
 }
-
-proc pin_arrival {iterm corner} {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [sta::time_sta_ui [dict get $arrivals core_clk $corner]]
-}
-
-# each slice's registers against the mean of the top's, in ps
-proc slice_offsets {corner} {
+proc slice_offsets {} {
   global slice_pins insertion
   estimate_parasitics -placement
-  set mean [mean_clock_arrival core_clk $corner]
+  set mean [mean_clock_arrival core_clk slow]
   set offsets {}
   foreach iterm $slice_pins {
-    lappend offsets [expr {[pin_arrival $iterm $corner] + [dict get $insertion $corner] - $mean}]
+    set pin [get_pins [[$iterm getInst] getName]/core_clk]
+    lappend offsets [expr {[pin_clock_arrival $pin slow] + $insertion - $mean}]
   }
   return $offsets
 }
-
-set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
-set step $::env(CLOCK_DELAY_STEP)
-set delay_count 0
-
-# cfg_clk: its registers sit behind the divider's gate and a tree of their
-# own, so with the gate on a leaf of the register tree they come late (about
-# 80 ps in top-3). A tap buffer beside the clock pin's buffer feeds the gate
-# from the top of the tree, and the register tree's delay buffers below make
-# up what cfg_clk's own tree needs more; the long wire to the gate loads the
-# tap, not a net of the register tree (the gate's own wire on a high net
-# made the whole register tree 200 ps later in a trial). In a trial on the
-# placed slice's views, hanging the tap on each net up the branch left
-# cfg_clk at least 84 ps late.
-proc cfg_late {} {
-  estimate_parasitics -placement
-  return [expr {[mean_clock_arrival cfg_clk slow] - [mean_clock_arrival core_clk slow]}]
+set offsets [slice_offsets]
+puts "balance: slices against the registers [join [lmap offset $offsets {format %+.1f $offset}] " "] ps"
+# Tap and slice padding uses the tree's own buffer, which drives the taps'
+# wires and a slice's clock pin, about 27 ps a stage at SS: a small delay
+# cell there took 55 to 200 ps in a trial.
+set pad_master $::env(CTS_BUFFERS)
+set pad_step 27.0
+set tap_inputs {}
+foreach entry [concat $taps [list [list 0 $east_tap]]] {
+  set net [[[lindex $entry 1] findITerm A] getNet]
+  if {$net ni $tap_inputs} {
+    lappend tap_inputs $net
+  }
 }
-set cfg_tap [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUFFERS)] cfg_clock_tap]
-set cfg_tap_net [odb::dbNet_create $block cfg_clock_tap_net]
-$cfg_tap_net setSigType CLOCK
-[$cfg_tap findITerm Y] connect $cfg_tap_net
-$divider_clock disconnect
-$divider_clock connect $cfg_tap_net
-[$cfg_tap findITerm A] connect $clock_net
-place_near $cfg_tap $root_x $strip_y
-lassign [$divider getLocation] divider_x divider_y
-repeat_run [list $divider_clock] $root_x $strip_y $divider_x $divider_y
-puts "clock repeaters on the slice branch and cfg_clk's tap: $repeater_count"
-set cfg_late [cfg_late]
-puts [format "balance: cfg_clk registers %.1f ps after core_clk's with the gate at the clock pin" $cfg_late]
-
-set offsets [slice_offsets slow]
-puts "balance: slices against the registers [join [lmap offset $offsets {format %.1f $offset}] " "] ps"
-set late [tcl::mathfunc::max {*}$offsets $cfg_late]
-for {set count 0} {$count < ceil($late / $step + 0.5)} {incr count} {
-  set buffer [insert_ahead $register_loads $delay_master clock_delay_[incr delay_count] $root_x $strip_y]
-  set register_loads [list [$buffer findITerm A]]
+set tap_delay 0
+for {set round 0} {$round < 4 && [tcl::mathfunc::max {*}$offsets] > $pad_step / 2} {incr round} {
+  set next_inputs {}
+  foreach net $tap_inputs {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && $iterm ne $divider_clock} {
+        lappend loads $iterm
+      }
+    }
+    lassign [[[driver_of $net] getInst] getLocation] x y
+    set buffer [insert_ahead $loads $pad_master clock_pad_[incr delay_count] $x $y]
+    lappend next_inputs [[$buffer findITerm Y] getNet]
+  }
+  set tap_inputs $next_inputs
+  incr tap_delay
+  set offsets [slice_offsets]
+  puts "balance: slices against the registers [join [lmap offset $offsets {format %+.1f $offset}] " "] ps\
+    with $tap_delay buffers ahead of every tap"
 }
-for {set round 0} {$round < 6} {incr round} {
-  set offsets [slice_offsets slow]
-  puts "balance round $round: slices against the registers [join [lmap offset $offsets {format %.1f $offset}] " "] ps"
+for {set round 0} {$round < 4} {incr round} {
+  set offsets [slice_offsets]
+  puts "balance round $round: slices against the registers [join [lmap offset $offsets {format %+.1f $offset}] " "] ps"
   set inserted 0
-  foreach offset $offsets driver $slice_drivers {
-    lassign [$driver getLocation] x y
-    for {set count 0} {$count < round(-$offset / $step)} {incr count} {
-      insert_ahead [list [$driver findITerm A]] $delay_master clock_delay_[incr delay_count] $x $y
+  foreach offset $offsets iterm $slice_pins {
+    lassign [[$iterm getInst] getLocation] x y
+    set x [lindex [$iterm getAvgXY] 1]
+    for {set count 0} {$count < round(-$offset / $pad_step)} {incr count} {
+      insert_ahead [list $iterm] $pad_master clock_pad_[incr delay_count] $x $spine_y
       incr inserted
     }
   }
@@ -452,13 +436,24 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 
-# what is left of cfg_clk's lead once the slices are balanced
-set cfg_early [expr {-[cfg_late]}]
+# cfg_clk: its gate stands beside its tree, so its delay buffers drive no
+# long wire
+proc cfg_late {} {
+  estimate_parasitics -placement
+  return [expr {[mean_clock_arrival cfg_clk slow] - [mean_clock_arrival core_clk slow]}]
+}
 lassign [$divider getLocation] x y
-for {set count 0} {$count < round($cfg_early / $step)} {incr count} {
+for {set count 0} {$count < round(-[cfg_late] / $step)} {incr count} {
   insert_ahead [list $divider_clock] $delay_master clock_delay_[incr delay_count] $x $y
 }
 puts [format "balance: cfg_clk registers %+.1f ps against core_clk's" [cfg_late]]
+
+# scan chains follow the built tree: flip-flops on one leaf clock net follow
+# each other, so that fewer hops see skew between branches and need hold
+# delay; each chain's pieces at the top, one ahead of every slice and one
+# after the last, are reordered and counted one by one
+set ::env(SCAN_CHAINS) [expr {$::env(SCAN_CHAINS) * ([llength $slices] + 1)}]
+source [file dirname [info script]]/../scripts/scan_reorder.tcl
 
 global_connect
 detailed_placement
@@ -472,9 +467,9 @@ estimate_parasitics -placement
 set before [report_corners "cts before repair"]
 puts $before
 
-# Setup repair swapped 14 of the tree's buffers to SLVT in a trial on
-# top-5's placement and moved the registers' mean arrival 26 ps away from
-# the slices' balance. The tree's cells are held.
+# The tree's cells are held: setup repair swapped 14 of them to SLVT in a
+# trial on top-5's placement and moved the registers' mean arrival 26 ps
+# away from the slices' balance.
 set held 0
 foreach inst [$block getInsts] {
   set output [$inst findITerm Y]
@@ -520,18 +515,9 @@ set timing $reports/cts_timing.rpt
 set output [open $timing w]
 puts $output $before
 puts $output [report_corners "cts"]
-puts $output "clock delay buffers: $delay_count, clock repeaters: $repeater_count"
-puts $output [report_register_clocks core_clk]
-foreach corner {slow} {
-  set offsets [slice_offsets $corner]
-  puts $output [format "%s corner: top registers' mean arrival %.1f ps, slice insertion %.1f ps" \
-    $corner [mean_clock_arrival core_clk $corner] [dict get $insertion $corner]]
-  foreach iterm $slice_pins offset $offsets {
-    puts $output [format "  %s: pin %.1f ps, registers %+.1f ps against the top's" \
-      [[$iterm getInst] getName] [pin_arrival $iterm $corner] $offset]
-  }
-  puts $output [format "  cfg_clk registers' mean arrival %.1f ps" [mean_clock_arrival cfg_clk $corner]]
-}
+puts $output "clock spine: $node_count nodes, [llength $taps] taps and an east tap, $repeater_count repeaters,\
+  $delay_count delay buffers"
+puts $output [report_top_clock $::env(SLOW_LIBS)]
 puts $output [report_cells]
 close $output
 report_clock_skew >> $timing

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../scripts/open.tcl
 source [file dirname [info script]]/../scripts/corners.tcl
 source [file dirname [info script]]/../scripts/reports.tcl
+source [file dirname [info script]]/clock_report.tcl
 
 set design $::env(DESIGN)
 set reports $::env(OUT)/reports
@@ -32,6 +33,7 @@ write_db $::env(OUT)/route/${design}_grt.odb.tmp
 set output [open $reports/groute_timing.rpt w]
 puts $output "global route: $overflow"
 puts $output $grt
+puts $output [report_top_clock $::env(SLOW_LIBS)]
 close $output
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 >> $reports/groute_timing.rpt

@@ -47,6 +47,10 @@ puts $before
 # the count of added cells is bounded
 set block [ord::get_db_block]
 set existing [llength [$block getInsts]]
+set before_names {}
+foreach inst [$block getInsts] {
+  dict set before_names [$inst getName] 1
+}
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 unset_dont_use $::env(HOLD_CELLS)
@@ -57,6 +61,37 @@ set_dont_use $::env(HOLD_CELLS)
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 set hold_buffers [expr {[llength [$block getInsts]] - $existing}]
+
+# hold cells by cause: a chain's scan input, the crossings' session (with
+# cfg_clk's own paths), or a functional path
+proc feeds_scan {inst depth} {
+  global before_names
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return 1
+    }
+    if {$depth < 32 && ![dict exists $before_names [$load getName]] && [$load findITerm Y] ne "NULL" &&
+        [$iterm isInputSignal] && [feeds_scan $load [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set causes [dict create scan 0 crossing 0 functional 0]
+set crossings_only [expr {[info exists ::env(HOLD_CROSSINGS_ONLY)] && $::env(HOLD_CROSSINGS_ONLY)}]
+foreach inst [$block getInsts] {
+  if {[dict exists $before_names [$inst getName]] || [$inst findITerm Y] eq "NULL"} {
+    continue
+  }
+  if {[feeds_scan $inst 0]} {
+    dict incr causes scan
+  } elseif {$crossings_only} {
+    dict incr causes crossing
+  } else {
+    dict incr causes functional
+  }
+}
 global_connect
 detailed_placement
 optimize_mirroring
@@ -72,6 +107,8 @@ set output [open $timing w]
 puts $output $before
 puts $output [report_corners "hold ($corners)"]
 puts $output "hold repair: $hold_buffers cells added"
+puts $output [format "hold cells by cause: %d on scan inputs, %d on crossings and cfg_clk's own paths, %d on functional paths" \
+  [dict get $causes scan] [dict get $causes crossing] [dict get $causes functional]]
 if {[llength $corners] == 1} {
   puts $output [format "cfg_clk registers' mean arrival %.1f ps, core_clk's %.1f ps" \
     [mean_clock_arrival cfg_clk fast] [mean_clock_arrival core_clk fast]]

@@ -15,8 +15,11 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 # electrical and setup repair, legal placement
+# The band's long nets are buffered against DATA_MAX_WIRE here, ahead of the
+# tree, with the same slew margin as the later repairs: top-6 and top-7 were
+# routed with 84 and 123 pins over the slew limit, most on band nets.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $::env(DATA_MAX_WIRE) -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement

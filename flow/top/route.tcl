@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../scripts/open.tcl
 source [file dirname [info script]]/../scripts/corners.tcl
 source [file dirname [info script]]/../scripts/reports.tcl
+source [file dirname [info script]]/clock_report.tcl
 
 set design $::env(DESIGN)
 set reports $::env(OUT)/reports
@@ -87,6 +88,7 @@ foreach corner $corners {
   puts $output [format "mean register clock arrival at the %s corner: core_clk %.1f ps, cfg_clk %.1f ps" $corner \
     [mean_clock_arrival core_clk $corner] [mean_clock_arrival cfg_clk $corner]]
 }
+puts $output [report_top_clock $::env(SLOW_LIBS)]
 puts $output [report_cells]
 close $output
 report_clock_skew >> $timing

@@ -1,7 +1,11 @@
 # chains
-# Chain i runs from scan_in[i] through the top's own flip-flops of the chain,
-# east along the band and back west, into the rtl's gate and lockup latch
-# ahead of slice 0, and on through chain i of slices 0 to 7 to scan_out[i].
+# Chain i runs from scan_in[i] east along the band: through a segment of the
+# top's own flip-flops under each gap between slices, into the rtl's gate
+# and lockup latch ahead of each slice and through the slice's chain i, and
+# after slice 7 through a segment in the east region to scan_out[i]. Each
+# segment is one compact block of neighbouring flip-flops, so that the tree
+# puts most of a segment on a few leaf nets and few scan hops cross between
+# clock branches.
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 
@@ -65,9 +69,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$gate_in eq "NULL"} {
       error "scan: [$gate getName] ahead of [$slice getName] is not on chain $chain"
     }
-    if {$index == 0} {
-      dict set entries $chain $gate_in
-    }
+    dict set entries $chain $index $gate_in
 
     lassign [$slice_in getAvgXY] found x y
     set height [[$latch getMaster] getHeight]
@@ -119,101 +121,99 @@ foreach flop $flops {
 }
 puts "scan: [llength $cfg_flops] flip-flops on cfg_clk, [llength $core_flops] on core_clk"
 
-# first flip-flops
-# Functional mode times scan_in[i] to the first scan input at 909 ps less the
-# 410 ps port delay, so each chain starts at the core_clk flip-flop nearest
-# its pin, and the long runs lie between flip-flops.
-set firsts {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set pin [[$block findBTerm "scan_in\[$chain\]"] getBBox]
-  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set nearest -1
-  set best {}
-  set position 0
-  foreach flop $core_flops {
-    lassign $flop x y
-    set gap [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest < 0 || $gap < $best} {
-      set nearest $position
-      set best $gap
+# segments
+# Segment k of a chain runs from slice k-1's scan output (the scan_in pin
+# for k = 0) to slice k's lockup gate (the scan_out pin after the last
+# slice). It takes the flip-flops between the middles of slices k-1 and k,
+# the east region's in the last segment. Within a segment the flip-flops
+# are dealt to the chains in blocks by x, and cfg_clk's come last, so that
+# a chain steps from core_clk to cfg_clk once.
+set slice_count [dict size $slices]
+set bounds {}
+foreach index [lsort -integer [dict keys $slices]] {
+  set box [[dict get $slices $index] getBBox]
+  lappend bounds [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+proc segment_of {x} {
+  global bounds
+  set segment 0
+  foreach bound $bounds {
+    if {$x < $bound} {
+      return $segment
     }
-    incr position
+    incr segment
   }
-  dict set firsts $chain [lindex $core_flops $nearest]
-  set core_flops [lreplace $core_flops $nearest $nearest]
+  return $segment
+}
+set core_blocks {}
+set cfg_blocks {}
+foreach flop $core_flops {
+  dict lappend core_blocks [segment_of [lindex $flop 0]] $flop
+}
+foreach flop $cfg_flops {
+  dict lappend cfg_blocks [segment_of [lindex $flop 0]] $flop
 }
 
-# segments
-# The rest is dealt out in order of x. A chain's core_clk flip-flops west of
-# slice 0's scan pin and every other one further east go out along the band,
-# the others come back, so the segment ends next to slice 0. cfg_clk's
-# flip-flops sit at the east turn.
-for {set chain 0} {$chain < $chains} {incr chain} {
-  lassign [[dict get $entries $chain] getAvgXY] found entry_x entry_y
-  set out {}
-  set back {}
-  set position 0
-  foreach flop [lrange $core_flops $chain end] {
-    if {$position % $chains == 0} {
-      if {[lindex $flop 0] < $entry_x || ($position / $chains) % 2 == 0} {
-        lappend out $flop
-      } else {
-        lappend back $flop
+proc deal {flops chains} {
+  set share [expr {double([llength $flops]) / $chains}]
+  set blocks {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set from [expr {round($chain * $share)}]
+    set to [expr {round(($chain + 1) * $share) - 1}]
+    lappend blocks [lrange $flops $from $to]
+  }
+  return $blocks
+}
+
+set hops {}
+for {set segment 0} {$segment <= $slice_count} {incr segment} {
+  set core [expr {[dict exists $core_blocks $segment] ? [dict get $core_blocks $segment] : {}}]
+  set cfg [expr {[dict exists $cfg_blocks $segment] ? [dict get $cfg_blocks $segment] : {}}]
+  if {[llength $core] < $chains} {
+    error "scan: segment $segment has [llength $core] core_clk flip-flops for $chains chains"
+  }
+  set core_parts [deal $core $chains]
+  set cfg_parts [expr {[llength $cfg] ? [deal $cfg $chains] : [lrepeat $chains {}]}]
+
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set order [concat [lindex $core_parts $chain] [lindex $cfg_parts $chain]]
+
+    # a synchronizer's first stage never ends a segment
+    set end [lindex $order end 2]
+    foreach pattern $::env(SCAN_NOT_LAST) {
+      if {[string match $pattern [$end getName]]} {
+        set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
       }
     }
-    incr position
-  }
-  set turn {}
-  set position 0
-  foreach flop [lrange $cfg_flops $chain end] {
-    if {$position % $chains == 0} {
-      lappend turn $flop
-    }
-    incr position
-  }
-  set segment [concat [list [dict get $firsts $chain]] $out $turn [lreverse $back]]
 
-  # a synchronizer's first stage never ends the segment
-  set end [lindex $segment end 2]
-  foreach pattern $::env(SCAN_NOT_LAST) {
-    if {[string match $pattern [$end getName]]} {
-      set segment [lreplace $segment end-1 end [lindex $segment end] [lindex $segment end-1]]
+    if {$segment == 0} {
+      set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    } else {
+      set slice [dict get $slices [lindex [lsort -integer [dict keys $slices]] [expr {$segment - 1}]]]
+      set previous [[$slice findITerm "scan_out\[$chain\]"] getNet]
     }
+    foreach flop $order {
+      set inst [lindex $flop 2]
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+        $output connect $previous
+      }
+    }
+    if {$segment < $slice_count} {
+      set entry [dict get $entries $chain [lindex [lsort -integer [dict keys $slices]] $segment]]
+      $entry disconnect
+      $entry connect $previous
+    } else {
+      set port [$block findBTerm "scan_out\[$chain\]"]
+      $port disconnect
+      $port connect $previous
+    }
+    dict lappend hops $chain [llength $order]
   }
-
-  # stitch
-  # A core_clk flip-flop ahead of a cfg_clk one is a hold risk in shift,
-  # because cfg_clk comes later through the divider's gate; hold repair
-  # covers the few that the turn leaves.
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set hold_risks 0
-  set last_on_cfg 1
-  foreach flop $segment {
-    set inst [lindex $flop 2]
-    set on_cfg [expr {[lsearch -exact $turn $flop] >= 0}]
-    if {$on_cfg && !$last_on_cfg} {
-      incr hold_risks
-    }
-    set last_on_cfg $on_cfg
-    [$inst findITerm SI] connect $previous
-    set output [$inst findITerm QN]
-    set previous [$output getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
-      $output connect $previous
-    }
-  }
-  set entry [dict get $entries $chain]
-  $entry disconnect
-  $entry connect $previous
-
-  set pin [[$block findBTerm "scan_in\[$chain\]"] getBBox]
-  lassign [lindex $segment 0] first_x first_y
-  lassign [lindex $segment end] last_x last_y
-  set to_first [distance [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] $first_x $first_y]
-  set to_slice [distance $last_x $last_y $entry_x $entry_y]
-  puts [format "scan: chain %d has %d flip-flops of the top and 8 slices, the first %.1f um from scan_in\[%d\],\
-    the last %.1f um from slice 0, %d core_clk to cfg_clk links" \
-    $chain [llength $segment] $to_first $chain $to_slice $hold_risks]
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  puts "scan: chain $chain has [join [dict get $hops $chain] +] flip-flops of the top between the slices"
 }
