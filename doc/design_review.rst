@@ -199,8 +199,9 @@ and takes the configuration signals into ``core_clk`` copies.
        queues and the profile table alike, and the power-on minimum becomes
        11 core cycles. This is a change of the specification alone, since the
        RTL already gives these bounds.
-     - ``test=reset_overlap``, new (each bound met exactly, then every queue
-       at profile 0 and the table at its reset values)
+     - ``test=power_on`` (one reset meeting all three bounds exactly, every
+       queue's profile cleared and the table reset; the bench's twelve runs
+       are the most that its configuration allows, so no run was added)
    * - 22
      - ``cfg_rst_n`` falls 4 core cycles before ``core_rst_n`` rises.
        ``clear_all`` reaches slice 0 in its cycle 6 or 7, during the rewrite,
@@ -214,8 +215,8 @@ and takes the configuration signals into ``core_clk`` copies.
        so every slice keeps or clears the profiles of all its queues. The
        interface states that outside those bounds the profile of each queue
        is not defined.
-     - ``test=reset_overlap`` (bounds missed by a few cycles, every slice read
-       back all kept or all cleared)
+     - ``test=power_on`` (each bound missed by one cycle; the profiles are
+       read back and printed, since the interface leaves them undefined)
    * - 23
      - Under slice 1 the plan counts 384 wires. It leaves out the eight scan
        links from slice to slice (its 16 are the top's segment out and back),

@@ -8,8 +8,34 @@ module saida_mbt_tb;
   localparam logic [1:0]  SLVERR = 2'd2;
   localparam longint      STEP_MAX = 64'h8000;
   localparam longint      WATCHDOG_CYCLES = 60000;
-  localparam int          READY_LIMIT = 200;
   localparam int          LATENCY_LIMIT = 20;
+
+  // Saida-MBT interface, Clocks and resets, Sample lanes and Register map
+  localparam int          POWER_ON_CYCLES = 11;
+  localparam int          CORE_LOW_MIN = 9;
+  localparam int          CFG_LEAD_MIN = 11;
+  localparam int          CFG_TRAIL_MIN = 3;
+  localparam int          READY_LIMIT = 200;
+  localparam int          TS_LAG = 3;
+  localparam int          STATUS_LEAD = 8;
+
+  // Saida-MBT specification, Control path and Reset of both domains: smp_ready rises in the slices'
+  // cycle 111 with no AXI4-Lite traffic, and their cycle c starts at the core edge E(c+2), where E0
+  // is the first edge at which core_rst_n is high
+  localparam int          READY_AFTER_RESET = 2 + 111;
+
+  // Saida-MBT specification, Control path: the resend puts profile p into the issue register in the
+  // slices' cycle 77 + p; and Saida-MBT interface, Registers: a profile write taken during it delays
+  // smp_ready by at most 11 core cycles
+  localparam int          RESEND_FIRST = 77;
+  localparam int          RESEND_WRITE_DELAY = 11;
+
+  // Saida-MBT specification, Control path: cfg_clk cycles from the address handshake to bvalid or
+  // rvalid, less the slice number for the slice operations
+  localparam int          LOCAL_CYCLES = 1;
+  localparam int          PROFILE_WRITE_CYCLES = 10;
+  localparam int          QUEUE_OP_CYCLES = 15;
+  localparam int          COUNTER_READ_CYCLES = 14;
 
   // run settings
   string test_name;
@@ -332,8 +358,18 @@ module saida_mbt_tb;
   bit          outputs_known;
   bit          ready_seen;
 
+  logic [47:0] ts_log [$];
+  logic [47:0] stage_time;
+  bit          ready_log [64];
+
   always @(posedge core_clk) begin
-    model.step(cycle, ts_value, smp_ready === 1'b1, smp_valid, smp_queue, smp_depth);
+    ts_log.push_back(ts_value);
+    if (ts_log.size() > TS_LAG + 1) begin
+      void'(ts_log.pop_front());
+    end
+    stage_time = ts_log[0];
+    ready_log[cycle % 64] = smp_ready === 1'b1;
+    model.step(cycle, stage_time, smp_ready === 1'b1, smp_valid, smp_queue, smp_depth);
     if (smp_ready === 1'b1) begin
       samples_offered += $countones(smp_valid);
       if (smp_valid == '1) begin
@@ -436,35 +472,57 @@ module saida_mbt_tb;
   end
 
   // reset events for the model
-  bit reset_overlap;
-  int cfg_resets;
+  int  cfg_resets;
+  bit  profiles_open;
 
   always @(negedge core_rst_n) begin
     core_reset_event = 1'b1;
     model.core_reset(1'b0);
     clear_scoreboard();
-    if (cfg_rst_n === 1'b0) begin
-      reset_overlap = 1'b1;
-    end
     #0.001;
     check_core_masked();
   end
 
   always @(negedge cfg_rst_n) begin
     cfg_resets++;
-    if (core_rst_n === 1'b0) begin
-      reset_overlap = 1'b1;
-    end
     #0.001;
     check_cfg_masked();
   end
 
-  always @(posedge core_rst_n or posedge cfg_rst_n) begin
-    if (core_rst_n === 1'b1 && cfg_rst_n === 1'b1 && reset_overlap) begin
-      reset_overlap = 1'b0;
-      model.table_reset();
-      model.clear_profiles();
+  // Overlapping resets act as a reset of both domains only within the interface's bounds, counted
+  // in core edges from the first edge that sees each input low (core G, cfg F) or high again (core
+  // E, cfg H). Outside them the queues' profiles and the table are left open until read back.
+  longint core_low_edge;
+  longint cfg_low_edge;
+  longint cfg_high_edge;
+  logic   core_was;
+  logic   cfg_was;
+
+  always @(posedge core_clk) begin
+    if (cfg_rst_n === 1'b0 && cfg_was !== 1'b0) begin
+      cfg_low_edge = cycle;
     end
+    if (cfg_rst_n === 1'b1 && cfg_was === 1'b0) begin
+      cfg_high_edge = cycle;
+    end
+    if (core_rst_n === 1'b0 && core_was !== 1'b0) begin
+      core_low_edge = cycle;
+    end
+    if (core_rst_n === 1'b1 && core_was === 1'b0 && outputs_known) begin
+      bit cfg_low;
+      cfg_low = cfg_rst_n !== 1'b1;
+      if (cfg_low_edge <= cycle && (cfg_low || cfg_high_edge >= core_low_edge)) begin
+        if (cycle - core_low_edge >= CORE_LOW_MIN && cycle - cfg_low_edge >= CFG_LEAD_MIN &&
+            (cfg_low || cfg_high_edge - core_low_edge >= CFG_TRAIL_MIN)) begin
+          model.clear_profiles();
+          model.table_reset();
+        end else begin
+          profiles_open = 1'b1;
+        end
+      end
+    end
+    core_was = core_rst_n;
+    cfg_was = cfg_rst_n;
   end
 
   // AXI4-Lite master on cfg_clk edges
@@ -472,6 +530,7 @@ module saida_mbt_tb;
     bit          answered;
     logic [1:0]  resp;
     logic [31:0] data;
+    longint      accepted;
     longint      at;
   } reply_t;
 
@@ -539,7 +598,7 @@ module saida_mbt_tb;
       bit       frozen;
       wait (axi_requests.size() > 0);
       request = axi_requests.pop_front();
-      write_reply = '{answered: 1'b0, resp: 2'b0, data: 32'b0, at: 0};
+      write_reply = '{answered: 1'b0, resp: 2'b0, data: 32'b0, accepted: 0, at: 0};
       read_reply = write_reply;
       frozen = auto_freeze && core_address(request.addr);
       if (frozen) begin
@@ -587,10 +646,21 @@ module saida_mbt_tb;
         take_w = !w_done && s_axil_wready === 1'b1;
         take_ar = !ar_done && s_axil_arready === 1'b1;
         if (take_b) begin
-          write_reply = '{answered: 1'b1, resp: s_axil_bresp, data: 32'b0, at: now};
+          write_reply.answered = 1'b1;
+          write_reply.resp = s_axil_bresp;
+          write_reply.at = now;
         end
         if (take_r) begin
-          read_reply = '{answered: 1'b1, resp: s_axil_rresp, data: s_axil_rdata, at: now};
+          read_reply.answered = 1'b1;
+          read_reply.resp = s_axil_rresp;
+          read_reply.data = s_axil_rdata;
+          read_reply.at = now;
+        end
+        if ((take_aw || take_w) && (aw_done || take_aw) && (w_done || take_w)) begin
+          write_reply.accepted = now;
+        end
+        if (take_ar) begin
+          read_reply.accepted = now;
         end
         if (debug) begin
           $display("axi cycle %0d addr %04h aw %0b w %0b b %0b ar %0b r %0b | awready %b wready %b bvalid %b arready %b rvalid %b",
@@ -721,6 +791,12 @@ module saida_mbt_tb;
       if (s_axil_rvalid === 1'b1 && !expect_r) begin
         fail("read data with no read outstanding");
       end
+
+      // the slave serves one operation at a time, so it takes no address or data while a response is owed
+      if ((expect_b || expect_r) && (s_axil_awready === 1'b1 || s_axil_wready === 1'b1 || s_axil_arready === 1'b1)) begin
+        fail($sformatf("awready %b wready %b arready %b while a response is outstanding",
+                       s_axil_awready, s_axil_wready, s_axil_arready));
+      end
       b_held = s_axil_bvalid === 1'b1 && s_axil_bready !== 1'b1;
       r_held = s_axil_rvalid === 1'b1 && s_axil_rready !== 1'b1;
       held_bresp = s_axil_bresp;
@@ -789,6 +865,33 @@ module saida_mbt_tb;
     end
   endtask
 
+  // the master takes every response at the first cfg edge that offers it
+  task automatic expect_cycles(reply_t reply, int cycles, string what);
+    int taken;
+    taken = int'(reply.at - reply.accepted) / 2 - 1;
+    if (!reply.answered || taken != cycles) begin
+      fail($sformatf("%s: response %0d cfg cycles after the address handshake, specified %0d", what, taken, cycles));
+    end
+  endtask
+
+  // STATUS is sampled between the address handshake and the edge that offers the data, so smp_ready
+  // must be high STATUS_LEAD cycles after the later of the two when bit 0 is set, and still low
+  // STATUS_LEAD cycles after the earlier one when it is clear
+  task automatic status_against_ready(output logic ready);
+    reply_t reply;
+    axi_read(ADDR_STATUS, reply);
+    ready = reply.data[0];
+    while (cycle <= reply.accepted + 2 + STATUS_LEAD) begin
+      @(posedge core_clk);
+    end
+    if (ready && !ready_log[(reply.accepted + 2 + STATUS_LEAD) % 64]) begin
+      fail("STATUS bit 0 set, but smp_ready low STATUS_LEAD cycles later");
+    end
+    if (!ready && ready_log[(reply.accepted + STATUS_LEAD) % 64]) begin
+      fail("STATUS bit 0 clear, but smp_ready high STATUS_LEAD cycles after the address");
+    end
+  endtask
+
   task automatic set_profile(int p, int start_threshold, int end_threshold);
     reg_write(addr_start(p), 32'(start_threshold));
     reg_write(addr_end(p), 32'(end_threshold));
@@ -802,7 +905,7 @@ module saida_mbt_tb;
     logic [31:0] data;
     logic [31:0] value;
     reg_read(addr_queue(queue), data);
-    model.control_read(queue, ts_value);
+    model.control_read(queue, stage_time);
     value = {23'b0, model.queue_active(queue), 4'b0, model.queue_profile(queue)};
     if (data !== value) begin
       fail($sformatf("%s: queue %0d reads %08h, model %08h", what, queue, data, value));
@@ -907,7 +1010,7 @@ module saida_mbt_tb;
     check_core_masked();
     check_cfg_masked();
     clock_run = 1'b1;
-    repeat (12) begin
+    repeat (POWER_ON_CYCLES + 1) begin
       @(posedge core_clk);
     end
     #(half_high / 2);
@@ -1221,6 +1324,59 @@ module saida_mbt_tb;
     end
   endtask
 
+  // seven ends in the other banks, then ends in bank x on two cycles running and a third two cycles
+  // later; the first two still wait behind the seven, so the third finds bank x full and is dropped
+  task automatic order_case_late(int x);
+    int ahead [2][$];
+    int own [3];
+    int row;
+    row = 2 + 5 * x;
+    for (int k = 1; k < BANKS; k++) begin
+      ahead[(k - 1) / 4].push_back(int'(queue_at((x + k) % BANKS, row)));
+    end
+    for (int k = 0; k < 3; k++) begin
+      own[k] = int'(queue_at(x, row + 1 + k));
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int k = 0; k < 2; k++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          foreach (ahead[k][i]) begin
+            lane(s, i, ahead[k][i], phase == 0 ? 2000 + 10 * i : 100);
+          end
+        end
+        present();
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (phase == 1 && k == 2) begin
+          idle(1);
+        end
+        for (int s = 0; s < SLICES; s++) begin
+          lane(s, k, own[k], phase == 0 ? 2500 + k : 100);
+        end
+        present();
+      end
+      if (phase == 0) begin
+        idle(4);
+      end
+    end
+    settle();
+    for (int s = 0; s < SLICES; s++) begin
+      int found;
+      found = -1;
+      foreach (model.pending[s][i]) begin
+        if (model.pending[s][i].queue == 12'(s * QUEUES + own[2])) begin
+          found = i;
+        end
+      end
+      if (found < 0 || model.pending[s].size() != 10) begin
+        fail($sformatf("order: late bank case left %0d records in slice %0d", model.pending[s].size(), s));
+      end else begin
+        model.pending[s].delete(found);
+        lost_allowed[s]++;
+      end
+    end
+  endtask
+
   task automatic test_order();
     int    lower [$];
     int    upper [$];
@@ -1262,6 +1418,8 @@ module saida_mbt_tb;
     for (int x = 0; x < BANKS; x++) begin
       order_case_banks(x);
       drain("order bank case");
+      order_case_late(x);
+      drain("order late bank case");
       for (int s = 0; s < SLICES; s++) begin
         if (lost_allowed[s] != 0) begin
           fail($sformatf("order: slice %0d reported no loss for the dropped record", s));
@@ -1287,6 +1445,7 @@ module saida_mbt_tb;
     end
     present();
     idle(4);
+    quiet(TS_LAG);
     step_ts(0);
     lane(6, 0, 46, 100);
     present();
@@ -1478,6 +1637,113 @@ module saida_mbt_tb;
     end
   endtask
 
+  // bursts in rows 0 and 63 of every bank of every slice: each peaks at an age between 2^14 and 2^23,
+  // then sees no sample until it ends 2^24 + 2^20 after its start, so only the sweep marks it long
+  task automatic sweep_rows();
+    int rows [2] = '{0, 63};
+    int depths [3] = '{2000, 2500, 100};
+    int earlier_count [int];
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < 16; k++) begin
+        int q;
+        q = s * QUEUES + int'(queue_at(k % BANKS, rows[k / BANKS]));
+        earlier_count[q] = export_count.exists(q) ? export_count[q] : 0;
+      end
+    end
+    for (int phase = 0; phase < 3; phase++) begin
+      if (phase == 1) begin
+        fast_forward(64'h2_3456);
+      end else if (phase == 2) begin
+        fast_forward(64'h110_0000 - 64'h2_3456);
+      end
+      quiet(6);
+      for (int c = 0; c < 4; c++) begin
+        step_ts(0);
+        for (int s = 0; s < SLICES; s++) begin
+          for (int l = 0; l < LANES; l++) begin
+            int k;
+            k = 4 * c + l;
+            lane(s, l, queue_at(k % BANKS, rows[k / BANKS]), depths[phase]);
+          end
+        end
+        present();
+      end
+      quiet(4);
+    end
+    drain("rows 0 and 63");
+    foreach (earlier_count[q]) begin
+      expect_record(q, earlier_count[q] + 1, 'hFFFFFF, 20'd2500, 14'h3FFF, 4'd0, 1'b1, "burst kept long by the sweep alone");
+    end
+  endtask
+
+  // a bank flooded with one new update a cycle while the sweep takes every other cycle keeps its buffer
+  // full, so every other bank cycle taken drops one more update; each queue read therefore costs its
+  // bank exactly one update, whether or not it meets a sweep, because a sweep put off by it still runs
+  bit flood_run;
+  bit flood_done;
+  bit flood_shift;
+  int flood_half;
+
+  // The flood runs on with the time held for a few cycles after its last step, so that the last
+  // sweep, which follows the step by the timestamp lag, does not fall at its end. The specification
+  // does not tie a sweep to one bank cycle, and the model can take it a cycle earlier than the slice.
+  task automatic flood();
+    int tail;
+    flood_done = 1'b0;
+    tail = 0;
+    while (tail < TS_LAG + 3) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int l = 0; l < LANES; l++) begin
+          lane(s, l, queue_at(4 * flood_half + l, below(64)), below(500));
+        end
+      end
+      step_ts((flood_run && !flood_shift) ? 64'h4000 : 0);
+      flood_shift = 1'b0;
+      if (!flood_run) begin
+        tail++;
+      end
+      present();
+    end
+    flood_done = 1'b1;
+  endtask
+
+  task automatic flood_reads();
+    auto_freeze = 1'b0;
+    for (int half = 0; half < 2; half++) begin
+      flood_half = half;
+      flood_shift = 1'b0;
+      flood_run = 1'b1;
+      fork
+        flood();
+      join_none
+      repeat (16) begin
+        @(posedge core_clk);
+      end
+
+      // two reads a bank with the sweep moved by one cycle between them, so one of the two meets it
+      for (int s = 0; s < SLICES; s++) begin
+        for (int l = 0; l < LANES; l++) begin
+          for (int k = 0; k < 2; k++) begin
+            check_queue(s * QUEUES + int'(queue_at(4 * half + l, 3 + s)), "queue read in a full bank");
+            model.control_in_full_bank(s);
+            flood_shift = 1'b1;
+            repeat (3) begin
+              @(posedge core_clk);
+            end
+          end
+        end
+      end
+      repeat (16) begin
+        @(posedge core_clk);
+      end
+      flood_run = 1'b0;
+      wait (flood_done);
+    end
+    auto_freeze = 1'b1;
+    drain("queue reads in full banks");
+    check_counters("queue reads in full banks");
+  endtask
+
   task automatic test_long();
     int qa;
     int qb;
@@ -1607,6 +1873,9 @@ module saida_mbt_tb;
     ts_increment = 1;
     auto_freeze = 1'b1;
     check_counters("queue operations under the sweep");
+
+    sweep_rows();
+    flood_reads();
   endtask
 
   task automatic test_stall();
@@ -1728,6 +1997,7 @@ module saida_mbt_tb;
   int threshold_writes;
 
   task automatic test_core_reset();
+    logic status;
     int   earlier_records [SLICES];
     real  offsets [5];
     reply_t reply;
@@ -1760,6 +2030,9 @@ module saida_mbt_tb;
     core_reset(0.3, 6);
     read_expect(ADDR_STATUS, OKAY, 32'd0, "STATUS during the bank rewrite");
     read_expect(ADDR_ID, OKAY, ID_VALUE, "ID during the bank rewrite");
+    do begin
+      status_against_ready(status);
+    end while (!status);
     wait_ready("core reset");
     repeat (100) begin
       @(posedge core_clk);
@@ -1909,6 +2182,9 @@ module saida_mbt_tb;
           core_reset(offsets[k] * period_ns / 0.909, 3);
         end
       join
+      do begin
+        status_against_ready(status);
+      end while (!status);
       wait_ready("reset before an edge");
       repeat (20) begin
         @(posedge core_clk);
@@ -1931,6 +2207,142 @@ module saida_mbt_tb;
     end
     bg_exclude = -1;
     check_counters("core reset offsets");
+
+    // the shortest core resets, low across one or two clock edges, stepped over a queue write on its
+    // way to the core while every slice holds records behind a stalled export
+    for (int width = 2; width >= 1; width--) begin
+      for (int delay = 0; delay < 6; delay++) begin
+        int victim;
+        int old_profile;
+        victim = touched[(3 * delay + width) % touched.size()];
+        old_profile = model.queue_profile(victim);
+        tready_mode = 2;
+        for (int k = 0; k < 2; k++) begin
+          for (int c = 0; c < 4; c++) begin
+            for (int s = 0; s < SLICES; s++) begin
+              for (int l = 0; l < LANES; l++) begin
+                lane(s, l, queue_at(l + 4 * (c % 2), 40 + c), (k == 0) ? 3000 : 100);
+              end
+            end
+            present();
+          end
+          idle(4);
+        end
+        idle(20);
+        aw_accepted = 0;
+        fork
+          axi_write(addr_queue(victim), 32'(old_profile ^ 4'd6), 4'hF, reply);
+          begin
+            wait (aw_accepted != 0);
+            repeat (delay + 1) begin
+              @(negedge core_clk);
+            end
+            #(drive_skew);
+            core_rst_n = 1'b0;
+            repeat (width) begin
+              @(posedge core_clk);
+            end
+            #(half_high / 2);
+            core_rst_n = 1'b1;
+          end
+        join
+        do begin
+          status_against_ready(status);
+        end while (!status);
+        wait_ready("short core reset");
+        tready_mode = 1;
+        reg_read(addr_queue(victim), data);
+        if (!reply.answered) begin
+          fail($sformatf("queue write across a core reset of %0d edges, %0d cycles after its address, not answered", width, delay));
+        end else if (reply.resp == OKAY && data[3:0] != (old_profile ^ 6)) begin
+          fail($sformatf("queue %0d write answered OKAY across a core reset of %0d edges but reads profile %0d", victim, width, data[3:0]));
+        end
+        if (data[3:0] != old_profile && data[3:0] != (old_profile ^ 6)) begin
+          fail($sformatf("queue %0d written across a core reset of %0d edges reads profile %0d", victim, width, data[3:0]));
+        end
+        model.set_queue_profile(victim, data[3:0]);
+        drain("short core reset");
+      end
+    end
+    check_counters("short core resets");
+
+    // a reset low across one edge under incast traffic and with no AXI4-Lite traffic: smp_ready
+    // rises READY_AFTER_RESET cycles after the first edge with core_rst_n high, and no update of
+    // the samples taken after it is dropped
+    fork
+      for (int c = 0; c < 400; c++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          for (int l = 0; l < LANES; l++) begin
+            lane(s, l, 64 * (4 * (c % 2) + l) + 5, traffic_depth());
+          end
+        end
+        present();
+      end
+      begin
+        longint released;
+        repeat (60) begin
+          @(posedge core_clk);
+        end
+        @(negedge core_clk);
+        #(drive_skew);
+        core_rst_n = 1'b0;
+        @(posedge core_clk);
+        released = cycle + 1;
+        #(half_high / 2);
+        core_rst_n = 1'b1;
+        @(posedge core_clk iff smp_ready === 1'b1);
+        if (cycle != released + READY_AFTER_RESET + 1) begin
+          fail($sformatf("smp_ready rose %0d cycles after the first edge with core_rst_n high, specified %0d",
+                         cycle - released - 1, READY_AFTER_RESET));
+        end
+      end
+    join
+    drain("incast across a one-edge core reset");
+    check_counters("incast across a one-edge core reset");
+
+    // a threshold write taken during the profile resend, after its profile has gone out, reaches
+    // every slice before smp_ready rises
+    for (int s = 0; s < SLICES; s++) begin
+      set_queue_profile(s * QUEUES + 200 + s, 2);
+    end
+    settle();
+    fork
+      begin
+        longint released;
+        core_reset(0.3, 4);
+        @(posedge core_clk);
+        released = cycle;
+        while (cycle < released + 2 + RESEND_FIRST + 2) begin
+          @(posedge core_clk);
+        end
+        reg_write(addr_start(2), 32'(model.start_threshold[2] + 123));
+        @(posedge core_clk iff smp_ready === 1'b1);
+        if (cycle > released + READY_AFTER_RESET + 1 + RESEND_WRITE_DELAY) begin
+          fail($sformatf("smp_ready rose %0d cycles after a core reset with a threshold write in the resend",
+                         cycle - released - 1));
+        end
+      end
+    join
+    for (int s = 0; s < SLICES; s++) begin
+      lane(s, s % LANES, 200 + s, model.start_threshold[2] - 1);
+    end
+    present();
+    idle(3);
+    for (int s = 0; s < SLICES; s++) begin
+      lane(s, s % LANES, 200 + s, model.start_threshold[2]);
+    end
+    present();
+    idle(3);
+    for (int s = 0; s < SLICES; s++) begin
+      lane(s, s % LANES, 200 + s, 10);
+    end
+    present();
+    drain("threshold written during the resend");
+    for (int s = 0; s < SLICES; s++) begin
+      expect_record(s * QUEUES + 200 + s, 1, 4, 20'(model.start_threshold[2]), 14'd0, 4'd2, 1'b0,
+                    "threshold written during the resend");
+    end
+    check_counters("threshold written during the resend");
   endtask
 
   task automatic test_cfg_reset();
@@ -2171,7 +2583,7 @@ module saida_mbt_tb;
     end
     #(half_high / 3);
     cfg_rst_n = 1'b0;
-    repeat (10) begin
+    repeat (CFG_LEAD_MIN + 1) begin
       @(posedge core_clk);
     end
     #(half_high / 2);
@@ -2204,9 +2616,91 @@ module saida_mbt_tb;
       check_queue(touched[i], "profile set up again");
     end
     check_counters("power-on");
+
+    // overlapping resets that meet the three bounds exactly
+    overlap_reset(CORE_LOW_MIN, CORE_LOW_MIN - CFG_LEAD_MIN, CFG_TRAIL_MIN);
+    wait_ready("overlap at its bounds");
+    if (profiles_open) begin
+      fail("overlap at its bounds not taken as a reset of both domains");
+    end
+    foreach (touched[i]) begin
+      check_queue(touched[i], "profile after an overlap at its bounds");
+    end
+    check_table("table after an overlap at its bounds");
+
+    // each bound missed by one cycle: the profiles are read back, and the core reset still acts
+    for (int miss = 0; miss < 3; miss++) begin
+      int cleared;
+      setup_profiles();
+      foreach (touched[i]) begin
+        set_queue_profile(touched[i], 1 + i % 3);
+      end
+      case (miss)
+        0: overlap_reset(CORE_LOW_MIN - 1, CORE_LOW_MIN - 1 - CFG_LEAD_MIN, CFG_TRAIL_MIN);
+        1: overlap_reset(CORE_LOW_MIN, CORE_LOW_MIN - CFG_LEAD_MIN + 1, CFG_TRAIL_MIN);
+        default: overlap_reset(CORE_LOW_MIN, CORE_LOW_MIN - CFG_LEAD_MIN, CFG_TRAIL_MIN - 1);
+      endcase
+      wait_ready("overlap that misses a bound");
+      if (!profiles_open) begin
+        fail($sformatf("bench error: overlap %0d was taken as meeting the bounds", miss));
+      end
+      cleared = 0;
+      foreach (touched[i]) begin
+        logic [31:0] data;
+        reg_read(addr_queue(touched[i]), data);
+        model.set_queue_profile(touched[i], data[3:0]);
+        cleared += (data[3:0] == 4'd0);
+      end
+      for (int p = 0; p < PROFILES; p++) begin
+        logic [31:0] data;
+        reg_read(addr_start(p), data);
+        model.start_threshold[p] = data[19:0];
+        reg_read(addr_end(p), data);
+        model.end_threshold[p] = data[19:0];
+      end
+      profiles_open = 1'b0;
+      $display("overlap missing bound %0d by one cycle: %0d of %0d queues read profile 0, profile 1 start %0d",
+               miss + 1, cleared, touched.size(), model.start_threshold[1]);
+      bg_run = 1'b1;
+      fork
+        background();
+      join_none
+      repeat (300) begin
+        @(posedge core_clk);
+      end
+      stop_background();
+      drain("overlap that misses a bound");
+      check_counters("overlap that misses a bound");
+    end
+
+    // the other queues are left undefined, so a reset within the bounds ends the run
+    overlap_reset(CORE_LOW_MIN + 2, -2, CORE_LOW_MIN);
+    wait_ready("overlap within its bounds");
+    foreach (touched[i]) begin
+      check_queue(touched[i], "profile after an overlap within its bounds");
+    end
+    check_table("table after an overlap within its bounds");
+    check_counters("overlap within its bounds");
+  endtask
+
+  // both resets driven edge by edge: with G0 the first edge that sees core_rst_n low, edge G0+i sees
+  // it low for 0 <= i < core_edges and cfg_rst_n low for cfg_from <= i < cfg_to
+  task automatic overlap_reset(int core_edges, int cfg_from, int cfg_to);
+    int first;
+    int last;
+    first = (cfg_from < 0) ? cfg_from : 0;
+    last = (cfg_to > core_edges) ? cfg_to : core_edges;
+    @(posedge core_clk);
+    for (int i = first; i <= last; i++) begin
+      #(half_high / 3);
+      core_rst_n = (i >= 0 && i < core_edges) ? 1'b0 : 1'b1;
+      cfg_rst_n = (i >= cfg_from && i < cfg_to) ? 1'b0 : 1'b1;
+      @(posedge core_clk);
+    end
   endtask
 
   task automatic test_merge();
+    int          timed_slices [3] = '{0, 3, 7};
     reply_t      wreply;
     reply_t      rreply;
     logic [31:0] data;
@@ -2387,6 +2881,35 @@ module saida_mbt_tb;
       fail($sformatf("queue read beside a write returned %08h", rreply.data));
     end
 
+    // response times with the bridge otherwise idle
+    axi_read(ADDR_ID, rreply);
+    expect_cycles(rreply, LOCAL_CYCLES, "ID read");
+    axi_read(ADDR_STATUS, rreply);
+    expect_cycles(rreply, LOCAL_CYCLES, "STATUS read");
+    axi_read(ADDR_EXPORTED, rreply);
+    expect_cycles(rreply, LOCAL_CYCLES, "RECORDS_EXPORTED read");
+    axi_read(addr_end(6), rreply);
+    expect_cycles(rreply, LOCAL_CYCLES, "profile read");
+    axi_write(addr_end(6), 32'd150, 4'hF, wreply);
+    note_write(addr_end(6), 32'd150);
+    expect_cycles(wreply, PROFILE_WRITE_CYCLES, "profile write");
+    foreach (timed_slices[i]) begin
+      int s;
+      int q;
+      s = timed_slices[i];
+      q = s * QUEUES + 100 + s;
+      axi_write(addr_queue(q), 32'd5, 4'hF, wreply);
+      note_write(addr_queue(q), 32'd5);
+      expect_cycles(wreply, QUEUE_OP_CYCLES - s, $sformatf("queue write in slice %0d", s));
+      axi_read(addr_queue(q), rreply);
+      expect_cycles(rreply, QUEUE_OP_CYCLES - s, $sformatf("queue read in slice %0d", s));
+      if (rreply.data !== 32'd5) begin
+        fail($sformatf("queue %0d reads %08h after a write of 5", q, rreply.data));
+      end
+      axi_read(addr_counter(s, 3), rreply);
+      expect_cycles(rreply, COUNTER_READ_CYCLES - s, $sformatf("counter read in slice %0d", s));
+    end
+
     // held response ready
     ready_delay = 3;
     reg_expect(addr_start(6), 32'h0000_0ABC, "held read ready");
@@ -2554,7 +3077,6 @@ module saida_mbt_tb;
     stream_held = 1'b0;
     ready_seen = 1'b0;
     core_reset_event = 1'b0;
-    reset_overlap = 1'b0;
     reset_calm = 0;
     cfg_resets = 0;
     cfg_resets_seen = 0;

@@ -357,6 +357,13 @@ package saida_model_pkg;
       end
     endfunction
 
+    // a control update took the cycle of a bank whose buffer stays full, so a new update of that cycle
+    // is dropped instead of appended
+    function void control_in_full_bank(int s);
+      updates_dropped[s]++;
+      samples_applied[s]--;
+    endfunction
+
     function int buffered();
       int n;
       n = 0;
