@@ -243,3 +243,9 @@ top-eco: $(saida_mbt_OUT)/eco/saida_mbt.odb
 # the stage that is streamed out: the ECO's by default
 TOP_STAGE ?= eco
 top-gds: $(saida_mbt_OUT)/$(TOP_STAGE)/saida_mbt.gds $(saida_mbt_OUT)/$(TOP_STAGE)/saida_mbt.png
+
+# the README's small picture of the top's last stage: the viewer draws no
+# cell below a few pixels, so the full picture is scaled down
+.PHONY: readme-image
+readme-image: $(saida_mbt_OUT)/$(TOP_STAGE)/saida_mbt.png
+	magick $< -resize 700x runs/saida_mbt_small.png
