@@ -6,11 +6,14 @@ patience = 4
 # routed one (final) before it
 [vars]
 stage = "eco"
+# the build folders of the two levels, for runs kept beside the default ones
+top = "build/saida_mbt"
+slice = "build/saida_slice"
 
 [files]
-synth = "build/saida_mbt/synth/saida_mbt.v"
-odb = "build/saida_mbt/$stage/saida_mbt.odb"
-gds = "build/saida_mbt/$stage/saida_mbt.gds"
+synth = "$top/synth/saida_mbt.v"
+odb = "$top/$stage/saida_mbt.odb"
+gds = "$top/$stage/saida_mbt.gds"
 
 [[mode]]
 name = "func"
@@ -27,9 +30,9 @@ model = ["models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "saida_slice"
-lef = "build/saida_slice/views/saida_slice.lef"
-gds = "build/saida_slice/eco/saida_slice.gds"
-lib = { slow = "build/saida_slice/views/saida_slice_SS.lib", typical = "build/saida_slice/views/saida_slice_TT.lib", fast = "build/saida_slice/views/saida_slice_FF.lib" }
+lef = "$slice/views/saida_slice.lef"
+gds = "$slice/eco/saida_slice.gds"
+lib = { slow = "$slice/views/saida_slice_SS.lib", typical = "$slice/views/saida_slice_TT.lib", fast = "$slice/views/saida_slice_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

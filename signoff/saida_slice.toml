@@ -5,11 +5,13 @@ design = "designs/saida_slice.json"
 # routed one (final) before it
 [vars]
 stage = "eco"
+# the slice's build folder, for a run kept beside the default one
+slice = "build/saida_slice"
 
 [files]
-synth = "build/saida_slice/synth/saida_slice.v"
-odb = "build/saida_slice/$stage/saida_slice.odb"
-gds = "build/saida_slice/$stage/saida_slice.gds"
+synth = "$slice/synth/saida_slice.v"
+odb = "$slice/$stage/saida_slice.odb"
+gds = "$slice/$stage/saida_slice.gds"
 
 [[mode]]
 name = "func"
