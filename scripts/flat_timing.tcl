@@ -63,6 +63,27 @@ if {$parasitics} {
   report_parasitic_annotation
 }
 
+# clock gates
+# every ICG's ENA and SE are left unknown before the SDC is read. Where a mode
+# holds either pin at 1 (SE by scan_en or test_mode in shift mode), OpenSTA
+# drops the gate's rising CLK to GCLK arc although the gate then passes every
+# pulse, so the clocks behind it lose their latency or never rise. The SDC's
+# mean clock arrivals then see the whole tree. Warning 1521, which each such
+# pin repeats at every update, is suppressed.
+set gate_enables {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  foreach pin [get_pins -of_objects $gate] {
+    if {[get_property $pin lib_pin_name] in {ENA SE}} {
+      lappend gate_enables $pin
+    }
+  }
+}
+suppress_msg 1521
+if {[llength $gate_enables]} {
+  set_logic_dc $gate_enables
+}
+puts "note: ENA and SE of [expr {[llength $gate_enables] / 2}] clock gates left unknown"
+
 # clocks propagated through the built trees of both levels
 set ::clock_tree_built [expr {!$placed}]
 foreach sdc $::env(SDC) {
@@ -75,6 +96,25 @@ if {!$placed} {
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1
 report_tns -digits 1
+
+# unconstrained endpoints
+# a held port still drives the enables left unknown above, so they start no
+# path and may stay unconstrained. Any other such endpoint fails.
+set enable_names [dict create]
+foreach pin $gate_enables {
+  dict set enable_names [get_full_name $pin] 1
+}
+set untimed {}
+foreach warning [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+  foreach name [lrange $warning 1 end] {
+    if {![dict exists $enable_names $name]} {
+      lappend untimed $name
+    }
+  }
+}
+if {[llength $untimed]} {
+  fail "[llength $untimed] unconstrained endpoints at $corner, such as [lindex $untimed 0]"
+}
 
 foreach {side name} {max setup min hold} {
   set slack [sta::worst_slack_cmd $side]
