@@ -989,3 +989,74 @@ about 4 mV, over the 3.8 mV share, so 5.4 um is the coarsest that holds.
 OpenROAD's grid analysis of the slice (1.8 mW a macro, 20 mW of logic, fed at
 the M6 pins) gave 2.56 mV (0.41%). Both are estimates, because the macro has
 only a typical model.
+
+Measured static drop
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off solves each level at burst-storm power with 1.8 mW for each SRAM
+macro, given as ``power.macro_mw``. The run-time Liberty copy leaves out the
+macro's internal and leakage power, that is 1.345 pJ an edge on each of its
+two clock pins (about 5.9 mW a macro at 1.1 GHz), 0.013 pJ a transition on
+its other inputs and 128.9 uW of leakage, which the 1.8 mW stands for. Static
+drop is linear in current, so the figures at 1.25 times burst-storm power are
+those of sign-off multiplied by 1.25. The sum of the two levels adds each
+level's worst point, which lie in different places, so it is an upper bound.
+All are estimates, because the macro has only a typical model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Burst storm
+     - 1.25 times
+     - Share at 1.25 times
+     - Run
+   * - top
+     - VDD
+     - 9.65 mV, 1.53%
+     - 12.06 mV, 1.91%
+     - 2.25%
+     - top-6
+   * - top
+     - VSS
+     - 6.33 mV, 1.00%
+     - 7.91 mV, 1.26%
+     - 2.25%
+     - top-6
+   * - slice
+     - VDD
+     - 2.50 mV, 0.40%
+     - 3.12 mV, 0.50%
+     - 0.75%
+     - slice-8
+   * - slice
+     - VSS
+     - 2.59 mV, 0.41%
+     - 3.23 mV, 0.51%
+     - 0.75%
+     - slice-8
+   * - both
+     - VDD
+     - 12.14 mV, 1.93%
+     - 15.18 mV, 2.41%
+     - 3%
+     - top-6 and slice-8
+   * - both
+     - VSS
+     - 8.91 mV, 1.41%
+     - 11.14 mV, 1.77%
+     - 3%
+     - top-6 and slice-8
+
+Before a full drop analysis, ``make power-p2p`` solves the conductance
+network of the routed top and slice grids for the resistance from the bumps
+to the supply pins of each of the 80 register files, as described in the
+reference document on point-to-point resistance extraction (sections 3.1 and
+6). The feed points of a rail form one node, and a macro's current enters at
+the middle of each of its pin shapes. On top-7 with slice-8 the resistance is
+0.60 to 0.93 ohm on VDD and 0.65 to 1.21 ohm on VSS, of which 0.37 to 0.45 ohm
+lies inside the slice. Slices ``k`` and ``k+4`` meet the bump pattern at
+nearly the same offset, so the eight slices show four offsets. The highest is
+slice 0's north-west bank on VSS, against the die's west edge and 50 um from
+the nearest VSS bumps.

@@ -261,3 +261,56 @@ is kept, and the slice stays at slice-8 with its swaps-only ECO. Why that
 pin has no access point was not analysed; wider rewiring did not change it.
 Not tried: padding around the new buffer, and a fanout limit at the clock
 tree stage, which means a new route of the slice.
+
+Clock pin on the south edge and a fanout limit (slice-10)
+=========================================================
+
+Two changes from slice-8, each at its cause. The slice's ``core_clk`` pin
+moves from the middle of the north edge to the middle of the south edge, at
+the seam of the FIFO macros, so that the top's clock spine in the band feeds
+it with a short stub; its M5 feed runs up over the macros, which block only
+M1 to M4. Nets above fanout 24 are split at placement and after the tree
+(``saida_slice_MAX_FANOUT``): slice-8's only sign-off miss was one net of
+fanout 60 and 27 um across whose wire, not its load, made up to 366 ps of
+slew at FF, and which the placement estimate had passed. Commit
+``6f8366c``, on eight then seven threads, from the synthesized netlist of
+slice-8 (the RTL of the slice has not changed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's reports)
+     - slice-8
+     - slice-10
+   * - setup at SS before repair after the tree
+     - -56.0 ps
+     - -151.5 ps
+   * - setup, hold at SS after the tree's repairs
+     - +40.0, +21.1 ps
+     - +43.7, +16.0 ps
+   * - hold buffers
+     - 710
+     - 993
+   * - register clock latency at SS after routing
+     - 206 to 252 ps, mean 234 ps
+     - 201 to 245 ps, mean 229 ps
+   * - detailed route: violations after each pass
+     - 11,478, 1,842, 1,215, 28, 0
+     - 11,349, 1,715, 1,131, 24, 3, 3, 0; 1 h 37 min on seven threads
+   * - extracted setup, hold at SS; hold at FF
+     - -9.9, -1.7 ps; -1.7 ps
+     - -13.7, -4.6 ps; -5.9 ps
+   * - after the threshold-voltage swaps (159 cells to SLVT, 3 to RVT)
+     - +31.3 ps setup at sign-off
+     - setup +28.0 ps, hold +7.8 ps at SS, -2.2 ps at FF
+   * - cells, utilization
+     - 34,023, 53.4%
+     - 35,024, 53.7%
+   * - slew misses in the flow's report after the ECO
+     - one net of fanout 60
+     - none
+
+The fanout limit costs 95 ps of setup before repair, which the tree's setup
+repair takes back, and about 280 more hold buffers. The views give an
+insertion delay of 224.6 ps at SS and 142.0 ps at FF (slice-8: 229.6 and
+146.2 ps) and a clock pin capacitance of 11.6 fF.
