@@ -310,25 +310,3 @@ Not covered
 * The cross-check against ``analyze_power_grid`` was run once in a session
   of its own and is not part of the flow.
 * Current density was not judged.
-
-For the specification
----------------------
-
-At burst-storm power, with 1.8 mW for each SRAM macro, sign-off gives a
-static drop of 9.65 mV (1.53%) on VDD and 6.33 mV (1.00%) on VSS at the top
-(top-6), and 2.50 mV (0.40%) and 2.59 mV (0.41%) inside a slice (slice-8),
-each within its level's share. Static drop is linear in current, so at 1.25
-times burst-storm power the two levels add up to at most 15.2 mV (2.41%) on
-VDD and 11.1 mV (1.77%) on VSS, against the 3% limit. These figures are
-estimates, because the macro has only a typical model.
-
-``make power-p2p`` solves the conductance network of the routed top and
-slice grids for the resistance from the bumps to the supply pins of each of
-the 80 register files, before a full drop analysis. The bumps' feed points
-of a rail form one node, and a macro's current enters at the middle of each
-of its pin shapes, as in the drop analysis. The resistance is 0.60 to
-0.93 ohm on VDD and 0.65 to 1.21 ohm on VSS, of which 0.37 to 0.45 ohm lies
-inside the slice. Slices ``k`` and ``k+4`` meet the bump pattern at nearly
-the same offset, so the eight slices show four offsets. The highest
-resistance is that of slice 0's north-west bank on VSS, which lies against
-the die's west edge, 50 um from the nearest VSS bumps.
