@@ -178,42 +178,63 @@ if {[llength $slice_nodes] != [llength $slices]} {
   error "[llength $slice_nodes] of [llength $slices] slice clock pins found a spine node"
 }
 
-# The east region's registers get a tap of their own at their centroid, fed
-# from the node over the last slice like that slice's own taps, and the
-# divider's gate hangs on the same net.
+# The east region's registers hang on taps of their own, one for about
+# every 200 of them, each in the middle of a band of the region by height.
+# They sit below an east node fed from the node over the last pair of
+# slices, as deep as a node over a slice; the divider's gate hangs on the
+# east node. With one tap for the region's 804 registers, its tree came 69 ps
+# late, and levelling padded every other group by that (top-8's first try).
+set east_group 200
 set east_sinks {}
 set sum_x 0.0
 set sum_y 0.0
 foreach iterm $sinks {
   lassign [$iterm getAvgXY] ok x y
   if {$x > $row_right} {
-    lappend east_sinks $iterm
+    lappend east_sinks [list $y $x $iterm]
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
 }
+set east_sinks [lsort -real -index 0 $east_sinks]
 set east_x [expr {$sum_x / [llength $east_sinks]}]
 set east_y [expr {$sum_y / [llength $east_sinks]}]
-set last_node [lindex [lsort -real -index 0 $tap_nodes] end 1]
-lassign [$last_node getLocation] node_x node_y
-set east_tap [new_clock_buffer $::env(CTS_BUFFERS) clock_tap_east [[$last_node findITerm Y] getNet] $east_x $east_y]
-repeat_run [list [$east_tap findITerm A]] $node_x $spine_y $east_x $east_y
-$divider_clock connect [[$last_node findITerm Y] getNet]
+set pair_node [lindex $slice_nodes end 0]
+lassign [$pair_node getLocation] node_x node_y
+set east_node [new_clock_buffer $::env(CTS_ROOT_BUFFER) clock_spine_east [[$pair_node findITerm Y] getNet] \
+  $east_x $east_y]
+repeat_run [list [$east_node findITerm A]] $node_x $spine_y $east_x $east_y
+$divider_clock connect [[$east_node findITerm Y] getNet]
+set group_count [expr {int(ceil([llength $east_sinks] / double($east_group)))}]
+set east_taps {}
+set east_tap_of {}
+for {set group 0} {$group < $group_count} {incr group} {
+  set members [lrange $east_sinks [expr {$group * [llength $east_sinks] / $group_count}] \
+    [expr {($group + 1) * [llength $east_sinks] / $group_count - 1}]]
+  set group_x [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 1}]] / [llength $members]}]
+  set group_y [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 0}]] / [llength $members]}]
+  set tap [new_clock_buffer $::env(CTS_BUFFERS) clock_tap_east_$group [[$east_node findITerm Y] getNet] \
+    $group_x $group_y]
+  lappend east_taps [list $group_x $tap]
+  foreach entry $members {
+    dict set east_tap_of [lindex $entry 2] $tap
+  }
+}
 
 # Every sink goes on its nearest tap along the band, a clock gate on the
 # tap itself, a register or latch on the tap's register buffer.
 set register_buffers {}
-foreach entry [concat $taps [list [list 0 $east_tap]]] {
+foreach entry [concat $taps $east_taps] {
   set tap [lindex $entry 1]
   lassign [$tap getLocation] x y
   dict set register_buffers $tap [new_clock_buffer $::env(CTS_BUFFERS) [$tap getName]_registers \
     [[$tap findITerm Y] getNet] $x $y]
 }
 foreach iterm $sinks {
-  lassign [$iterm getAvgXY] ok x y
-  if {$x > $row_right} {
-    set tap $east_tap
+  if {[dict exists $east_tap_of $iterm]} {
+    set tap [dict get $east_tap_of $iterm]
   } else {
+    lassign [$iterm getAvgXY] ok x y
     set best ""
     foreach entry $taps {
       lassign $entry tap_x candidate
@@ -241,7 +262,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "clock spine: $node_count nodes, [llength $taps] taps and one east tap with [llength $east_sinks] sinks,\
+puts "clock spine: $node_count nodes, [llength $taps] taps, [llength $east_taps] east taps for [llength $east_sinks] sinks,\
   $repeater_count repeaters, [llength $gated_nets] gated nets"
 
 # local trees under the taps and the gates
@@ -393,7 +414,7 @@ puts "balance: slices against the registers [join [lmap offset $offsets {format 
 set pad_master $::env(CTS_BUFFERS)
 set pad_step 27.0
 set tap_inputs {}
-foreach entry [concat $taps [list [list 0 $east_tap]]] {
+foreach entry [concat $taps $east_taps] {
   set net [[[lindex $entry 1] findITerm A] getNet]
   if {$net ni $tap_inputs} {
     lappend tap_inputs $net
@@ -419,19 +440,41 @@ for {set round 0} {$round < 4 && [tcl::mathfunc::max {*}$offsets] > $pad_step / 
   puts "balance: slices against the registers [join [lmap offset $offsets {format %+.1f $offset}] " "] ps\
     with $tap_delay buffers ahead of every tap"
 }
+# one buffer at a time ahead of each early slice, taken out again where it
+# left the slice further from the registers than before: ahead of a slice's
+# pin the tree's buffer takes about 49 ps
+set settled {}
 for {set round 0} {$round < 4} {incr round} {
   set offsets [slice_offsets]
   puts "balance round $round: slices against the registers [join [lmap offset $offsets {format %+.1f $offset}] " "] ps"
-  set inserted 0
+  set inserted {}
   foreach offset $offsets iterm $slice_pins {
-    lassign [[$iterm getInst] getLocation] x y
-    set x [lindex [$iterm getAvgXY] 1]
-    for {set count 0} {$count < round(-$offset / $pad_step)} {incr count} {
-      insert_ahead [list $iterm] $pad_master clock_pad_[incr delay_count] $x $spine_y
-      incr inserted
+    if {-$offset > $pad_step / 2 && $iterm ni $settled} {
+      set x [lindex [$iterm getAvgXY] 1]
+      lappend inserted [list $iterm [insert_ahead [list $iterm] $pad_master clock_pad_[incr delay_count] $x $spine_y] \
+        $offset]
     }
   }
-  if {!$inserted} {
+  if {![llength $inserted]} {
+    break
+  }
+  set after [slice_offsets]
+  set undone 0
+  foreach entry $inserted {
+    lassign $entry iterm buffer offset
+    set now [lindex $after [lsearch -exact $slice_pins $iterm]]
+    if {abs($now) >= abs($offset)} {
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $input
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      lappend settled $iterm
+      incr undone
+    }
+  }
+  if {$undone == [llength $inserted]} {
     break
   }
 }
@@ -515,7 +558,7 @@ set timing $reports/cts_timing.rpt
 set output [open $timing w]
 puts $output $before
 puts $output [report_corners "cts"]
-puts $output "clock spine: $node_count nodes, [llength $taps] taps and an east tap, $repeater_count repeaters,\
+puts $output "clock spine: $node_count nodes, [llength $taps] taps, [llength $east_taps] east taps, $repeater_count repeaters,\
   $delay_count delay buffers"
 puts $output [report_top_clock $::env(SLOW_LIBS)]
 puts $output [report_cells]
