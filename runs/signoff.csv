@@ -23,18 +23,18 @@ saida_slice,bench_cycles,12000
 saida_slice,bench_random_drop_pct,0.629
 saida_slice,bench_record_latency_cycles,16
 saida_slice,bench_samples_per_cycle,32
-saida_slice,bench_storm_end_ns,11576.8
-saida_slice,bench_storm_start_ns,666.9
+saida_slice,bench_storm_end_ns,11885.8
+saida_slice,bench_storm_start_ns,976
 saida_slice,bench_worst_bank_drop_pct,74.95
-saida_slice,cell_area_um2,5211.23
+saida_slice,cell_area_um2,5257.23
 saida_slice,core_area_um2,14241.7
 saida_slice,die_area_um2,14500.7
 saida_slice,excepted_endpoints,0
 saida_slice,exceptions,4
-saida_slice,hold_slack_ns,0.002831
+saida_slice,hold_slack_ns,0.000257
 saida_slice,period_ns,0.909
-saida_slice,power_mw,28.7042
-saida_slice,setup_slack_ns,0.031319
+saida_slice,power_mw,28.5624
+saida_slice,setup_slack_ns,0.028019
 saida_slice,synth_cells,33397
 saida_slice,timed_endpoints,24918
-saida_slice,wire_length_um,275004
+saida_slice,wire_length_um,282550
