@@ -79,9 +79,11 @@ proc report_top_clock {slow_libs} {
   }
 
   lappend lines "worst setup paths at the slow corner, with the clock path that launch and capture share:"
-  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1] {
-    set start [lindex [[$path_end path] pins] 0]
-    set end [$path_end pin]
+  set path_ends [find_timing_paths -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    -sort_by_slack]
+  foreach path_end [lrange $path_ends 0 9] {
+    set start [get_property $path_end startpoint]
+    set end [get_property $path_end endpoint]
     # a port has no instance, and its path no launch clock in the design
     if {[catch {sta::sta_to_db_inst [$start instance]} launch]} {
       set launch NULL
