@@ -165,15 +165,33 @@ and macros over the core).
      - 0
      - 0 (router)
      - 38,360 cells, 4,872 hold buffers
+   * - slice-10
+     - ``6f8366c``, slice-8's netlist
+     - floorplan to ECO, GDS, whole sign-off on record
+     - +28.0 (sign-off)
+     - 0
+     - +0.3 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 35,024 cells, 53.7%
+   * - top-8
+     - ``d029d75`` RTL, ``984775e`` flow, on slice-10's views
+     - synthesis to global route; detailed route started
+     - -114.3 (global route)
+     - -25,453
+     - +8.9 (global route)
+     - 0
+     -
+     - 37,158 cells, 1,231 hold buffers
 
 Records:
 
 * ``slice_size.rst`` (slice-1): collision buffer depth and the slice's size
 * ``slice_placement.rst`` (slice-2 to slice-4): placed slices, the record queue and the outline
 * ``top_placement.rst`` (top-1, top-2): the strip floorplan and the merged registers
-* ``slice_backend.rst`` (slice-5 to slice-9): the slice's clock tree,
+* ``slice_backend.rst`` (slice-5 to slice-10): the slice's clock tree,
   routing, ECO, IR drop and whole sign-off runs
-* ``top_backend.rst`` (top-3 to top-7): the top's clock trees, routing,
+* ``top_backend.rst`` (top-3 to top-8): the top's clock trees, routing,
   RTL and scan changes and whole sign-off runs
 * ``power.rst`` (top-6, top-7, slice-8): static drop per rail at each level
   and their sum at 1x and 1.25x, and the point-to-point resistance from the

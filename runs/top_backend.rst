@@ -586,3 +586,61 @@ wire from the clock pin, which at these layers' resistance is most of the
 insertion delay, so the aim of an insertion well under half the period is
 not met by this structure; the paths between a slice and the band under it
 now share the clock path down to the node over their pair of slices.
+
+Band pipelines, clock spine and segmented scan (top-8)
+------------------------------------------------------
+
+Top-8 carries the RTL change of commit ``d029d75`` (the control bus and the
+timestamp registered along the band, ``core_clk`` copies of every
+``cfg_clk`` signal the bridge reads), the clock spine and the scan segments
+of commits ``78dc8ca`` and ``984775e``, and the band nets buffered at 200 um
+at placement, on slice-10's views. It was built from synthesis to global
+route, and its detailed route was started on eight threads
+(``build/saida_mbt-8``). Synthesis gave 30,741 cells with 8,629 flip-flops
+(top-7's RTL: 28,231 and 7,190).
+
+The first clock tree run hung the whole east region (804 registers) on one
+tap, whose tree came 69 ps after the mean; levelling to the 95th percentile
+then padded every other group by about 60 ps with 1,035 delay buffers. It was
+stopped, and the east region now has five taps below a node of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's reports, SS)
+     - top-7
+     - top-8
+   * - setup after the tree's repair
+     - +5.7 ps
+     - +7.7 ps (-159.4 ps before repair)
+   * - register clock arrival after the tree
+     - 784 to 824 ps mean, spread 96 ps
+     - 559 to 625 ps, mean 571 ps, spread 66 ps
+   * - slices' registers against the band's mean
+     - +12 ps
+     - -3.0 to +7.4 ps
+   * - delay buffers of the tree (levelling, taps, slices)
+     - 768
+     - 687
+   * - scan hops between leaf clock nets after reordering
+     - 4,258
+     - 1,624 (7,556 before)
+   * - hold cells (scan, crossings, functional)
+     - 4,872
+     - 1,231 (645, 29, 557)
+   * - setup and hold after hold repair
+     - 
+     - +7.7 ps; +21.2 ps SS, +8.0 ps FF
+   * - global route: overflow, setup, TNS
+     - 0, -200.0 ps, -51,130 ps
+     - 0, -114.3 ps, -25,453 ps
+
+The worst paths at global route are now inside the band, not across it: a
+merge node's ``out_horizon`` bit into the next node's clock gate enable, where
+an INVx1 drives four loads over a long wire (242 ps of slew), and the clock
+gates' enables, which are checked against the gate's clock ahead of the
+gated tree. The ten worst share the clock path down to a tap's delay buffer
+or register buffer (454 to 480 ps). cfg_clk's registers came 83 ps after
+core_clk's at SS after the tree (54 ps at FF), because cfg_clk's tree runs
+through the divider's gate and, for the profile registers, a second gate;
+the crossings took 29 hold cells. No ECO has run.
