@@ -18,8 +18,10 @@ master samples and drives the ``s_axil_*`` signals on those edges.
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each domain
 is reset while its input is low and for two edges of its clock after the input
-rises. A reset of both domains together is a power-on reset and must be applied
-at power-on, with ``core_clk`` running, for at least 11 core cycles.
+rises. The input must be low across at least two rising edges of that clock.
+A shorter pulse has no defined effect. A reset of both domains together is a
+power-on reset and must be applied at power-on, with ``core_clk`` running, for
+at least 11 core cycles.
 
 .. list-table:: Effect of a reset
    :header-rows: 1
@@ -29,7 +31,8 @@ at power-on, with ``core_clk`` running, for at least 11 core cycles.
      - Configuration domain
    * - ``core_rst_n`` alone
      - Burst state, record queues, FIFOs, counters and the slices' profile
-       copies are cleared. Every queue keeps its profile assignment. The
+       copies are cleared, so samples already taken and records not yet
+       exported are lost. Every queue keeps its profile assignment. The
        slices rewrite their banks, the profile table is sent to every slice
        again, and then ``smp_ready`` rises (at most 200 core cycles after
        the reset ends).
@@ -37,8 +40,9 @@ at power-on, with ``core_clk`` running, for at least 11 core cycles.
        ends with SLVERR. New ones wait until ``STATUS`` bit 0 is set again.
    * - ``cfg_rst_n`` alone
      - Not disturbed. Sample processing and export go on.
-     - The AXI4-Lite slave returns to idle and drops any operation in
-       progress without a response. The profile table keeps its contents.
+     - The AXI4-Lite slave returns to idle and gives no response for an
+       operation in progress (Register operations). The profile table keeps
+       its contents.
    * - both (overlapping)
      - As for a core reset alone, but every queue returns to profile 0.
      - As for a cfg reset alone, and the profile table returns to its reset
@@ -225,6 +229,11 @@ burst, and a dip to the end threshold that recovers inside one cycle does not
 end one. A burst that starts and ends in one update is reported with duration
 0.
 
+A write to ``QUEUE_PROFILE`` changes the profile of a queue and leaves its
+burst state alone. A burst in progress goes on, later updates judge it against
+the new profile's thresholds, and its record carries the profile in force at
+its end.
+
 Per burst the engine keeps the start time, the peak depth (the largest depth of
 any of its samples) and the time to peak (the time from the start to the first
 sample that reached that peak). A burst of at least 2^23 time units is marked
@@ -235,16 +244,35 @@ time.
 Updates, drops and timing
 -------------------------
 
-Each slice has eight banks. Queue ``q`` of a slice lives in bank
-``q[2:0] ^ q[8:6]``. A bank applies one update a cycle. In each cycle the
-updates of one slice are offered to their banks in lane order (the lane of
-each group's first sample). A bank takes, in this order of priority, an
-internal update (reset rewrite, control write or read, sweep), the oldest
-update in its collision buffer, and the new updates. Each new update that the
-bank does not take is appended to the buffer, which holds
-``COLLISION_DEPTH`` = 2 updates; an update that finds the buffer full is
-dropped with all of its samples and counted in ``UPDATES_DROPPED``. Updates
-to one queue are applied in the order their samples were presented.
+Each slice has eight banks. Queue ``q`` of a slice lives in row ``q[8:3]`` of
+bank ``q[2:0] ^ q[8:6]``, so every queue has a row of its own. Samples taken
+at a rising edge are offered to their banks in the second cycle after it, and
+in each cycle the updates of one slice are offered in lane order (the lane of
+each group's first sample). A bank takes one update a cycle, and that cycle is
+the update's bank cycle. The order of priority is:
+
+#. a ``QUEUE_PROFILE`` write or read,
+#. the sweep,
+#. the oldest update in its collision buffer,
+#. the new updates of the cycle.
+
+Each new update that the bank does not take is appended to its buffer, which
+holds ``COLLISION_DEPTH`` = 2 updates. An update that finds the buffer full is
+dropped with all of its samples and counted in ``UPDATES_DROPPED``. A
+``QUEUE_PROFILE`` operation or a sweep therefore takes a bank cycle from the
+updates and can make one of them wait or be dropped. Updates to one queue are
+applied in the order their samples were presented, and every update sees all
+updates that its bank took in earlier cycles.
+
+The sweep takes one cycle of every bank of every slice each time bits 47:15 of
+the time change. When ``ts_value`` at a rising edge differs in bits 47:15 from
+its value at the edge before, the sweep takes the cycle in which the samples
+taken five edges later are offered. A sweep that meets a ``QUEUE_PROFILE``
+operation in its bank takes the bank's next cycle instead, and when that cycle
+has a sweep of its own, the two are made as one. A sweep changes a burst only
+by marking it long. While ``ts_value`` advances by 2^15 every cycle the sweep
+takes every bank cycle, so updates wait in the buffers and those that find
+them full are dropped.
 
 An update whose samples were presented in cycle ``n`` and that waits ``k``
 cycles in its buffer is applied with the time of the ``ts_value`` presented in
@@ -258,14 +286,20 @@ Records
 A burst end makes one record. The ends of each slice pass through a record
 queue into a 64-entry FIFO, one a cycle, those of one cycle in bank order and
 those of earlier cycles first. The record queue holds two records for each
-bank, from at most eight different cycles. A burst end that finds no room
-there is dropped and counted in ``RECORDS_DROPPED``. The next record that the
-slice writes into its FIFO carries the number lost before it.
+bank, from at most eight different cycles, and keeps them while the FIFO is
+full. A burst end that finds no room there is dropped and counted in
+``RECORDS_DROPPED``. It is also counted in the ``lost`` field of the first
+record that the slice writes into its FIFO in a later cycle. A stalled export
+(``m_axis_tready`` low) holds records back in the merge chain, then in the
+FIFOs and then in the record queues, and never stops the sample lanes.
 
 Records of all slices leave in order of end time. Records with equal end time
-leave in slice order, and within a slice in bank order. Two records a beat are
-packed when both are at hand; a lone record leaves at once in slot 0 of a beat, with slot 1 sent as
-zeros.
+leave in slice order, and those of one slice in the order they entered its
+FIFO. A record of slices 1 to 7 leaves only when no lower slice can still make
+a record with the same or an earlier end time, so while ``ts_value`` stands
+still such a record waits until it advances. Two records a beat are packed
+when both are at hand. A lone record leaves at once in slot 0 of a beat, with
+slot 1 sent as zeros.
 
 .. list-table:: Record format (128 bits, one slot of ``m_axis_tdata``)
    :header-rows: 1
@@ -311,12 +345,24 @@ most 20 cycles after the sample that ended its burst was presented.
 Registers
 ---------
 
-The AXI4-Lite slave serves one operation at a time. When a write (both address
-and data) and a read are offered in the same cycle, the write is served first.
-A write takes effect only with ``s_axil_wstrb`` = ``1111``; any other strobe
-gives SLVERR and changes nothing. Unmapped or unaligned addresses and writes to read-only
-registers give SLVERR; such reads return 0. Responses are OKAY (0) or SLVERR
-(2).
+The AXI4-Lite slave serves one operation at a time. While it is idle and holds
+no address or data, ``s_axil_awready``, ``s_axil_wready`` and
+``s_axil_arready`` are all high. The address and data of a write can come
+together or in either order, and the ready of the half already taken stays low
+until the other half comes. An operation is complete when both halves of a
+write, or a read address, have been taken. From then on no ready is high until
+the cycle after its response handshake, with one exception. A read address is
+taken only while the slave holds nothing. When it is taken in the same cycle as
+one or both halves of a write, the write is served first and the read after the
+write's response handshake. If only one half came with it, the other half's
+ready stays high until that half comes, so the master must not hold that half
+back for the read's response. A read taken with a write of the same register
+returns the value after the write.
+
+A write takes effect only with ``s_axil_wstrb`` = ``1111``. Any other strobe
+gives SLVERR and changes nothing. Unmapped or unaligned addresses and writes to
+read-only registers give SLVERR, and every read answered with SLVERR returns 0.
+Responses are OKAY (0) or SLVERR (2).
 
 .. list-table:: Register map
    :header-rows: 1
@@ -383,21 +429,79 @@ registers give SLVERR; such reads return 0. Responses are OKAY (0) or SLVERR
 Bits not named read 0 and are ignored on write. The counters are cleared by a
 core reset.
 
-``PROFILE_START``, ``PROFILE_END``, ``ID`` and ``STATUS`` are served in the
-configuration domain at any time. A write to a profile register changes the
-table at once and is then sent to every slice, and its response comes when all
-slices hold the new value. The core domain takes a profile write at the core
-edge that comes two ``cfg_clk`` cycles and two core cycles after the later of
-its address and data handshakes. A write taken while the core domain is in
-reset, from the fourth core edge after ``core_rst_n`` falls to the third after
-it rises (each one edge later when its synchronizer takes the input late), is
+Register operations
+~~~~~~~~~~~~~~~~~~~
+
+``ID``, ``STATUS``, ``RECORDS_EXPORTED`` and the profile registers are served
+in the configuration domain at any time. The slice counters and
+``QUEUE_PROFILE`` need the core domain, and while ``STATUS`` bit 0 is low such
+an operation waits.
+
+An operation starts at the ``cfg_clk`` edge after the handshake that completes
+it. A read taken with a write starts at the ``cfg_clk`` edge after the write's
+response handshake. In the tables ``S`` is that edge, ``S+m`` is the
+``core_clk`` edge ``m`` core cycles later, and ``k`` is the slice that the
+operation addresses. The value of a register at an edge is the value that it
+holds in the core cycle ending at that edge. The times of the last three rows
+hold while ``STATUS`` bit 0 stays set.
+
+.. list-table:: When an operation acts
+   :header-rows: 1
+
+   * - Operation
+     - Action
+   * - read of ``ID``, ``STATUS``, ``RECORDS_EXPORTED``, ``PROFILE_START`` or
+       ``PROFILE_END``
+     - returns the value at ``S``, the edge at which ``s_axil_rvalid`` rises
+   * - write of ``PROFILE_START`` or ``PROFILE_END``
+     - changes the table at ``S``. Slice ``k`` judges the samples taken at
+       ``S+15-k`` and later against the new threshold, and earlier samples
+       against the old one.
+   * - write or read of ``QUEUE_PROFILE``
+     - takes the cycle of its bank in which the samples taken at ``S+12-k``
+       are offered. It sees every update that the bank took before, and the
+       updates that wait in the buffer or are new in that cycle come after
+       it.
+   * - read of ``SAMPLES_APPLIED``, ``UPDATES_DROPPED``, ``RECORDS_DROPPED`` or
+       ``RECORDS_MADE``
+     - returns the counter's value at ``S+14-k``
+
+.. list-table:: What a counter holds at the edge ``T`` at which it is read
+   :header-rows: 1
+
+   * - Register
+     - Counts
+   * - ``SAMPLES_APPLIED``, ``UPDATES_DROPPED``
+     - the samples taken at ``T-4`` and earlier, and their updates
+   * - ``RECORDS_DROPPED``
+     - ends of the updates whose bank cycle ended at ``T-5`` or earlier
+   * - ``RECORDS_MADE``
+     - records written into the FIFO at ``T-1`` and earlier. A record that
+       meets an empty record queue and a FIFO with room is written at the
+       third edge after its update's bank cycle ends.
+   * - ``RECORDS_EXPORTED``
+     - records of the beats transferred at ``T-2`` and earlier
+
+A profile write is answered when every slice holds the new value. The core
+domain takes it at ``S+4``. A write taken while the core domain is in reset,
+from the fourth core edge after ``core_rst_n`` falls to the third after it
+rises (each one edge later when its synchronizer takes the input late), is
 answered OKAY at once, because the whole table is sent to the slices again
 before ``STATUS`` bit 0 is set. A write taken after that and before ``STATUS``
 bit 0 is set is sent again after the table and answered when all slices hold
-it. It delays ``smp_ready`` by at most 11 core cycles. The slice counters and
-``QUEUE_PROFILE`` need the core domain: while ``STATUS`` bit 0 is low such an
-operation waits, and if a core reset starts while it is in flight it ends with
-SLVERR, having taken effect or not.
+it. It delays ``smp_ready`` by at most 11 core cycles.
+
+A core reset clears ``STATUS`` bit 0 and ``RECORDS_EXPORTED`` at the fourth
+core edge after ``core_rst_n`` falls (one edge later when its synchronizer
+takes the input late), while ``smp_ready`` and ``m_axis_tvalid`` fall at once.
+A read that takes its value at that edge or earlier returns the value from
+before the reset. A slice counter or ``QUEUE_PROFILE`` operation in flight when
+a core reset starts ends with SLVERR, having taken effect or not.
+
+A reset of the configuration domain alone gives no response for an operation
+in progress and drops any address or data that has not been served. A profile
+write that has started has changed the table at ``S`` and still reaches every
+slice. A ``QUEUE_PROFILE`` write that has started may or may not take effect.
 
 Where requests meet
 -------------------
@@ -408,21 +512,48 @@ Where requests meet
    * - Case
      - Outcome
    * - two or more lanes of one slice carry the same queue in one cycle
-     - one update, the largest depth and then the last depth (Burst detection)
-   * - several queues of one bank in one cycle
-     - applied in lane order, one a cycle; the rest wait in the collision buffer or are dropped
-   * - ``QUEUE_PROFILE`` write and a sample of the same queue
-     - samples presented before the write address is accepted use the old
-       profile, samples presented after the write response the new one;
-       in between the order is free
-   * - profile threshold write and a sample
-     - as above, for every queue of that profile
-   * - read and write of one register in one cycle
-     - the write first, then the read returns the new value
-   * - counter read while the counter changes
-     - returns a value that the counter held between the address handshake
-       and the response
-   * - records of equal end time from several slices
-     - lower slice first
+     - one update, the largest depth and then the last depth (Burst
+       detection)
+   * - updates of several queues of one bank in one cycle
+     - one a cycle by priority and lane order, the rest wait in the
+       collision buffer or are dropped (Updates, drops and timing)
+   * - samples and a ``QUEUE_PROFILE`` write or read of the same queue in the
+       same or adjacent bank cycles
+     - the operation comes first in its bank cycle and sees the updates of
+       earlier bank cycles (Register operations)
+   * - a sweep and an update or a ``QUEUE_PROFILE`` operation in one bank
+     - the operation, then the sweep, then the updates (Updates, drops and
+       timing)
+   * - ``QUEUE_PROFILE`` write to a queue with an active burst
+     - the burst goes on under the new profile (Burst detection)
    * - burst ends of several banks of one slice in one cycle
-     - bank order
+     - bank order (Records)
+   * - a full record queue, a full FIFO or a stalled export
+     - records wait, and an end that finds the record queue full is dropped
+       (Records)
+   * - records of equal end time from several slices
+     - lower slice first (Records)
+   * - write and read offered in the same cycle
+     - the write first, then the read returns the value after the write
+       (Registers)
+   * - address or data offered while a response is owed
+     - not taken, but for the second half of a write taken with a read
+       (Registers)
+   * - profile write and samples judged against that profile
+     - the old threshold before the slice's edge, the new one from it
+       (Register operations)
+   * - profile write while the table is sent again after a core reset
+     - answered at once, or after the resend (Register operations)
+   * - ``STATUS`` or counter read against traffic
+     - the value at the operation's edge (Register operations)
+   * - core reset against a register operation in flight
+     - SLVERR, but OKAY for a profile write (Register operations)
+   * - configuration reset against a register operation in flight
+     - no response, and a profile write still reaches the slices (Register
+       operations)
+   * - samples offered in the first cycle after a core reset
+     - ignored, because ``smp_ready`` rises only after the resend (Clocks and
+       resets)
+   * - transfer offered in the first ``cfg_clk`` cycle after a configuration
+       reset
+     - accepted (Clocks and resets)
