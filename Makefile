@@ -105,32 +105,32 @@ $$($(1)_OUT)/synth/inputs.sha: FORCE
 
 $$($(1)_OUT)/synth/$(1).v: $$($(1)_OUT)/synth/inputs.sha $(KIT)/kit.done
 	@mkdir -p $$($(1)_OUT)/logs
-	env $$($(1)_SYNTH_ENV) $(YOSYS) $$($(1)_OUT)/logs/synth.log -c flow/scripts/synth.tcl
+	env $$($(1)_SYNTH_ENV) $$(YOSYS) $$($(1)_OUT)/logs/synth.log -c flow/scripts/synth.tcl
 
 $$($(1)_OUT)/floorplan/inputs.sha: FORCE
 	$$(call stamp,flow/scripts/$(1)_floorplan.tcl flow/scripts/$(1)_pdn.tcl flow/scripts/open.tcl flow/scripts/checks.tcl flow/scripts/scan_swap.tcl $($(1)_SDC),$$($(1)_ENV))
 
 $$($(1)_OUT)/floorplan/$(1).odb: $$($(1)_OUT)/floorplan/inputs.sha $$($(1)_OUT)/synth/$(1).v
 	env $$($(1)_ENV) LIBS='$$($(1)_LIBS_SS)' NETLIST=$$($(1)_OUT)/synth/$(1).v \
-	  $(OPENROAD) $$($(1)_OUT)/logs/floorplan.log flow/scripts/$(1)_floorplan.tcl
+	  $$(OPENROAD) $$($(1)_OUT)/logs/floorplan.log flow/scripts/$(1)_floorplan.tcl
 
 $$($(1)_OUT)/place/global.sha: FORCE
 	$$(call stamp,flow/scripts/place_global.tcl flow/scripts/open.tcl flow/scripts/checks.tcl flow/scripts/scan_stitch.tcl $($(1)_SDC),$$($(1)_ENV))
 
 $$($(1)_OUT)/place/$(1)_gpl.odb: $$($(1)_OUT)/place/global.sha $$($(1)_OUT)/floorplan/$(1).odb
 	env $$($(1)_ENV) LIBS='$$($(1)_LIBS_SS)' \
-	  $(OPENROAD) $$($(1)_OUT)/logs/place_global.log flow/scripts/place_global.tcl
+	  $$(OPENROAD) $$($(1)_OUT)/logs/place_global.log flow/scripts/place_global.tcl
 
 $$($(1)_OUT)/place/inputs.sha: FORCE
 	$$(call stamp,flow/scripts/place.tcl flow/scripts/open.tcl flow/scripts/checks.tcl $($(1)_SDC),$$($(1)_ENV))
 
 $$($(1)_OUT)/place/$(1).odb: $$($(1)_OUT)/place/inputs.sha $$($(1)_OUT)/place/$(1)_gpl.odb
 	env $$($(1)_ENV) LIBS='$$($(1)_LIBS_SS)' \
-	  $(OPENROAD) $$($(1)_OUT)/logs/place.log flow/scripts/place.tcl
+	  $$(OPENROAD) $$($(1)_OUT)/logs/place.log flow/scripts/place.tcl
 
 $$($(1)_OUT)/place/$(1).png: $$($(1)_OUT)/place/$(1).odb
 	env $$($(1)_ENV) ODB=$$< IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) $$($(1)_OUT)/logs/place_image.log flow/scripts/image.tcl
+	  $$(OPENROAD) $$($(1)_OUT)/logs/place_image.log flow/scripts/image.tcl
 
 # clock tree, routing and stream-out read both corners in one session
 $(1)_LIBS_FF := $(call kit_libs,FF,$(LIB_FLAVOURS)) $(KIT)/$(MACRO_LIB).lib
@@ -146,21 +146,21 @@ $$($(1)_OUT)/cts/inputs.sha: FORCE
 	  flow/scripts/corners.tcl flow/scripts/reports.tcl flow/scripts/hold.tcl $($(1)_SDC),$$($(1)_BACKEND_ENV))
 
 $$($(1)_OUT)/cts/$(1).odb: $$($(1)_OUT)/cts/inputs.sha $$($(1)_OUT)/place/$(1).odb
-	env $$($(1)_BACKEND_ENV) $(OPENROAD) $$($(1)_OUT)/logs/cts.log flow/scripts/cts.tcl
+	env $$($(1)_BACKEND_ENV) $$(OPENROAD) $$($(1)_OUT)/logs/cts.log flow/scripts/cts.tcl
 
 $$($(1)_OUT)/route/global.sha: FORCE
 	$$(call stamp,flow/scripts/groute.tcl flow/scripts/open.tcl flow/scripts/checks.tcl flow/scripts/corners.tcl \
 	  flow/scripts/reports.tcl flow/scripts/hold.tcl $($(1)_SDC),$$($(1)_BACKEND_ENV))
 
 $$($(1)_OUT)/route/$(1)_grt.odb: $$($(1)_OUT)/route/global.sha $$($(1)_OUT)/cts/$(1).odb
-	env $$($(1)_BACKEND_ENV) $(OPENROAD) $$($(1)_OUT)/logs/groute.log flow/scripts/groute.tcl
+	env $$($(1)_BACKEND_ENV) $$(OPENROAD) $$($(1)_OUT)/logs/groute.log flow/scripts/groute.tcl
 
 $$($(1)_OUT)/route/inputs.sha: FORCE
 	$$(call stamp,flow/scripts/route.tcl flow/scripts/open.tcl flow/scripts/checks.tcl flow/scripts/corners.tcl \
 	  flow/scripts/reports.tcl flow/scripts/hold.tcl $($(1)_SDC),$$($(1)_BACKEND_ENV))
 
 $$($(1)_OUT)/final/$(1).odb: $$($(1)_OUT)/route/inputs.sha $$($(1)_OUT)/route/$(1)_grt.odb
-	env $$($(1)_BACKEND_ENV) $(OPENROAD) $$($(1)_OUT)/logs/route.log flow/scripts/route.tcl
+	env $$($(1)_BACKEND_ENV) $$(OPENROAD) $$($(1)_OUT)/logs/route.log flow/scripts/route.tcl
 
 $$($(1)_OUT)/final/$(1).def $$($(1)_OUT)/final/$(1).spef $$($(1)_OUT)/final/$(1).v: $$($(1)_OUT)/final/$(1).odb
 
@@ -179,14 +179,14 @@ $$($(1)_OUT)/eco/inputs.sha: FORCE
 	  flow/scripts/reports.tcl flow/scripts/hold.tcl $($(1)_SDC),$$($(1)_ECO_ENV))
 
 $$($(1)_OUT)/eco/$(1).odb: $$($(1)_OUT)/eco/inputs.sha $$($(1)_OUT)/$$($(1)_ECO_FROM)/$(1).odb
-	env $$($(1)_ECO_ENV) $(OPENROAD) $$($(1)_OUT)/logs/eco.log $$($(1)_ECO_SCRIPT)
+	env $$($(1)_ECO_ENV) $$(OPENROAD) $$($(1)_OUT)/logs/eco.log $$($(1)_ECO_SCRIPT)
 
 $$($(1)_OUT)/swap/inputs.sha: FORCE
 	$$(call stamp,flow/scripts/eco_swap.tcl flow/scripts/open.tcl flow/scripts/corners.tcl flow/scripts/reports.tcl \
 	  $($(1)_SDC),$$($(1)_BACKEND_ENV))
 
 $$($(1)_OUT)/swap/$(1).odb: $$($(1)_OUT)/swap/inputs.sha $$($(1)_OUT)/final/$(1).odb
-	env $$($(1)_BACKEND_ENV) ECO_FROM=final ECO_TO=swap $(OPENROAD) $$($(1)_OUT)/logs/swap.log flow/scripts/eco_swap.tcl
+	env $$($(1)_BACKEND_ENV) ECO_FROM=final ECO_TO=swap $$(OPENROAD) $$($(1)_OUT)/logs/swap.log flow/scripts/eco_swap.tcl
 
 $$($(1)_OUT)/eco/$(1).def $$($(1)_OUT)/eco/$(1).spef $$($(1)_OUT)/eco/$(1).v: $$($(1)_OUT)/eco/$(1).odb
 
@@ -199,7 +199,7 @@ $$($(1)_OUT)/eco/$(1).gds: $$($(1)_OUT)/gds/inputs.sha $$($(1)_OUT)/eco/$(1).odb
 	$(PYTHON_EXE) $(KLAYOUT_TECH_COPY) --template $(KLAYOUT_TECH) \
 	  --output $$($(1)_OUT)/eco/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --reference-dir $$($(1)_OUT)/eco
-	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=$(1) \
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $$(KLAYOUT) -zz -rd design_name=$(1) \
 	  -rd in_def=$$($(1)_OUT)/eco/$(1).def -rd in_files='$(GDS_FILES)' -rd seal_file= \
 	  -rd out_file=$$@.tmp.gds -rd tech_file=$$($(1)_OUT)/eco/klayout.lyt -rd layer_map= \
 	  -r $(DEF2STREAM) > $$($(1)_OUT)/logs/gds.log 2>&1
@@ -207,7 +207,7 @@ $$($(1)_OUT)/eco/$(1).gds: $$($(1)_OUT)/gds/inputs.sha $$($(1)_OUT)/eco/$(1).odb
 
 $$($(1)_OUT)/eco/$(1).png: $$($(1)_OUT)/eco/$(1).odb
 	env $$($(1)_ENV) ODB=$$< IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) $$($(1)_OUT)/logs/final_image.log flow/scripts/image.tcl
+	  $$(OPENROAD) $$($(1)_OUT)/logs/final_image.log flow/scripts/image.tcl
 
 # views from the placed database (VIEWS_FROM=place) or the last one with
 # its extracted parasitics (VIEWS_FROM=eco)
@@ -220,7 +220,7 @@ $$($(1)_OUT)/views/inputs.sha: FORCE
 $$($(1)_OUT)/views/$(1)_%.lib: $$($(1)_OUT)/views/inputs.sha $$($(1)_VIEWS_ODB) $$($(1)_VIEWS_SPEF)
 	env $$($(1)_ENV) CORNER=$$* LIBS='$$(call kit_libs,$$*,$(LIB_FLAVOURS)) $(KIT)/$(MACRO_LIB).lib' \
 	  VIEWS_ODB=$$($(1)_VIEWS_ODB) VIEWS_SPEF=$$($(1)_VIEWS_SPEF) \
-	  $(OPENROAD) $$($(1)_OUT)/logs/views_$$*.log flow/scripts/views.tcl
+	  $$(OPENROAD) $$($(1)_OUT)/logs/views_$$*.log flow/scripts/views.tcl
 
 $$($(1)_OUT)/views/$(1).lef: $$($(1)_OUT)/views/$(1)_SS.lib
 

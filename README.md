@@ -112,6 +112,23 @@ NumPy, ImageMagick (for the README picture), GNU time, the ASAP7 platform of
 OpenROAD-flow-scripts (`$FLOW_HOME`), and the installed `signoff` command,
 which is the project's sign-off and is not part of this repository.
 
+## Continuous integration
+
+`.ci/run` installs make, python3 and time where they are missing and calls
+`make ci`, which runs `scripts/ci_steps.sh`: the function checks of both
+levels (`signoff run --only lock,design,bench,coverage,mutants`), the slice
+flow through global placement (`make ci-flow`), the top synthesis, the early
+sign-off of each level (the slice on its placed database, the top on its
+netlist), and the floorplan, scan shift and reset checks with their
+bad-input runs. The steps run side by side in four groups, each pinned to
+its own share of the cores: on 15 cores the slice flow gets three, the top's
+function checks six, the slice's four, and the top synthesis with the short
+checks two. Global placement gains little from more threads and sets the
+wall time. Each step's log is kept in `build/ci/logs` and printed with its
+wall time. On 3 cores CI took 36 and 52 minutes (the machine shared with a
+detailed route); from those per-step times it is expected to take about 15
+minutes on 15 cores, which was not measured.
+
 ## Sign-off
 
 `signoff/saida_slice.toml` and `signoff/saida_mbt.toml` configure the
