@@ -253,3 +253,19 @@ and takes the configuration signals into ``core_clk`` copies.
        and the other 659 copies are the bridge's input registers.
      - the top's hold at the fast corner on the crossings in both directions,
        ``test=power_on``
+   * - 25
+     - A cfg reset drops a ``QUEUE_PROFILE`` or counter operation already
+       issued to slices 0 to 5, and a profile write is taken before that
+       operation's done returns. The bridge answers any taken request on a
+       done while it is busy, and the old done answers the write OKAY at once.
+       The profile is sent only after that done clears ``busy``. The response
+       therefore comes before any slice holds the new value.
+     - serious
+     - A done answers only a ``QUEUE_PROFILE`` or counter operation
+       (``op_copy`` not 0). The bridge takes such a request only when it
+       issues it, because it holds the request until ``busy`` is clear. The
+       done of an operation whose request is gone now only clears ``busy``,
+       and the profile write is sent and answered when its settle count has
+       run out.
+     - ``test=cfg_reset`` (a profile write taken while the done of a dropped
+       operation is outstanding)

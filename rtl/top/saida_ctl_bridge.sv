@@ -117,7 +117,10 @@ module saida_ctl_bridge (
   assign start_op = fresh & (op_copy != 2'd0) & ready & ~busy & (pending == 16'd0);
   assign issue = send_profile | start_op;
 
-  assign op_ack = busy & done & taken & req_copy;
+  // a done answers only a slice operation. A cfg reset can drop one whose
+  // done is still on the way, and a profile write taken meanwhile waits for
+  // its own settle count.
+  assign op_ack = busy & done & taken & req_copy & (op_copy != 2'd0);
   assign profile_ack = taken & req_copy & (op_copy == 2'd0) & ~ack & ready & (pending == 16'd0) & (settle == 4'd0);
 
   assign rdata_masked = (op_copy == 2'd2) ? (rdata & 32'h0000_010f) : rdata;
