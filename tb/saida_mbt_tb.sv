@@ -16,7 +16,6 @@ module saida_mbt_tb;
   localparam int          CFG_LEAD_MIN = 11;
   localparam int          CFG_TRAIL_MIN = 3;
   localparam int          READY_LIMIT = 200;
-  localparam int          TS_LAG = 3;
   localparam int          STATUS_LEAD = 8;
 
   // Saida-MBT specification, Control path and Reset of both domains: smp_ready rises in the slices'
@@ -1684,14 +1683,13 @@ module saida_mbt_tb;
   bit flood_shift;
   int flood_half;
 
-  // The flood runs on with the time held for a few cycles after its last step, so that the last
-  // sweep, which follows the step by the timestamp lag, does not fall at its end. The specification
-  // does not tie a sweep to one bank cycle, and the model can take it a cycle earlier than the slice.
+  // The flood runs on with the time held after its last step until the sweep of that step, which
+  // takes the bank cycle of the samples taken SWEEP_LAG edges later, has met a full bank.
   task automatic flood();
     int tail;
     flood_done = 1'b0;
     tail = 0;
-    while (tail < TS_LAG + 3) begin
+    while (tail < SWEEP_LAG + 1) begin
       for (int s = 0; s < SLICES; s++) begin
         for (int l = 0; l < LANES; l++) begin
           lane(s, l, queue_at(4 * flood_half + l, below(64)), below(500));
@@ -1874,8 +1872,37 @@ module saida_mbt_tb;
     auto_freeze = 1'b1;
     check_counters("queue operations under the sweep");
 
+    sweep_cycle();
     sweep_rows();
     flood_reads();
+  endtask
+
+  // Three updates to one bank in the sweep's cycle fill its buffer and lose one, and three a cycle
+  // earlier or later lose none, so the drop counter shows which bank cycle the sweep took.
+  task automatic sweep_cycle();
+    for (int offset = SWEEP_LAG - 1; offset <= SWEEP_LAG + 1; offset++) begin
+      longint dropped;
+      dropped = model.updates_dropped[6];
+      quiet(8);
+      step_ts(STEP_MAX);
+      present();
+      quiet(offset - 1);
+      step_ts(0);
+      for (int l = 0; l < 3; l++) begin
+        lane(6, l, queue_at(2, 20 + l), 100);
+      end
+      present();
+      quiet(8);
+      settle();
+      if (model.updates_dropped[6] - dropped != ((offset == SWEEP_LAG) ? 1 : 0)) begin
+        fail($sformatf("bench error: the model dropped %0d updates for samples %0d edges after a sweep's time step",
+                       model.updates_dropped[6] - dropped, offset));
+      end
+      reg_expect(addr_counter(6, 1), 32'(model.updates_dropped[6]),
+                 $sformatf("UPDATES_DROPPED with samples %0d edges after a sweep's time step", offset));
+    end
+    drain("sweep cycle");
+    check_counters("sweep cycle");
   endtask
 
   task automatic test_stall();
@@ -2473,6 +2500,94 @@ module saida_mbt_tb;
     end
     check_table("table after writes across a cfg reset");
     check_counters("writes across a cfg reset");
+
+    // threshold writes behind queue reads that a cfg reset dropped
+    for (int k = 2; k <= 3; k++) begin
+      write_behind_dropped_read(k);
+    end
+    check_table("table after writes behind dropped reads");
+    check_counters("writes behind dropped reads");
+  endtask
+
+  // The write is taken in the first cfg cycle after the reset, while the dropped read of slice 0 is
+  // still on the control chain. Slice 0 holds a new profile last, so every sample that it takes from
+  // the write's OKAY response on must start a burst under the new start threshold.
+  task automatic write_behind_dropped_read(int fall_edges);
+    reply_t read_reply;
+    reply_t write_reply;
+    int     queues [$];
+    int     earlier [$];
+    int     missed;
+    for (int k = 0; k < 12; k++) begin
+      queues.push_back(int'(queue_at(k % BANKS, 56 + k / BANKS)));
+    end
+    set_profile(9, 3000, 500);
+    foreach (queues[i]) begin
+      if (model.queue_profile(queues[i]) != 4'd9) begin
+        set_queue_profile(queues[i], 9);
+      end
+      earlier.push_back(export_count.exists(queues[i]) ? export_count[queues[i]] : 0);
+    end
+    settle();
+
+    ar_accepted = 0;
+    fork
+      axi_read(addr_queue(queues[0]), read_reply);
+      begin
+        wait (ar_accepted != 0);
+        repeat (fall_edges) begin
+          cfg_edge();
+        end
+        #(half_high / 2);
+        cfg_rst_n = 1'b0;
+      end
+    join
+    if (read_reply.answered) begin
+      fail("a queue read in flight at a cfg reset was answered");
+    end
+    repeat (2) begin
+      cfg_edge();
+    end
+    #(half_high / 2);
+    cfg_rst_n = 1'b1;
+
+    axi_write(addr_start(9), 32'd1500, 4'hF, write_reply);
+    if (!write_reply.answered || write_reply.resp != OKAY) begin
+      fail($sformatf("threshold write after a cfg reset answered %0b resp %0d", write_reply.answered, write_reply.resp));
+      return;
+    end
+    note_write(addr_start(9), 32'd1500);
+
+    // The write reaches the bridge five core cycles after its handshake, and the read's done would
+    // have reached it three before its response. A later write misses the read, so stop there.
+    if (write_reply.accepted + 5 >= read_reply.accepted + 2 * QUEUE_OP_CYCLES - 3) begin
+      fail($sformatf("bench error: threshold write taken %0d cycles after the dropped read, too late to meet it",
+                     write_reply.accepted - read_reply.accepted));
+    end
+
+    foreach (queues[i]) begin
+      lane(0, i % LANES, queues[i], 2000);
+      present();
+    end
+    idle(4);
+    foreach (queues[i]) begin
+      lane(0, i % LANES, queues[i], 100);
+      present();
+    end
+    drain("threshold write behind a dropped read");
+
+    missed = 0;
+    foreach (queues[i]) begin
+      if ((export_count.exists(queues[i]) ? export_count[queues[i]] : 0) != earlier[i] + 1) begin
+        missed++;
+      end
+    end
+    $display("cfg reset %0d cfg edges after a queue read: threshold write taken %0d cycles after the read and answered %0d cycles later, %0d of %0d bursts missed",
+             fall_edges, write_reply.accepted - read_reply.accepted, write_reply.at - write_reply.accepted, missed, queues.size());
+    if (missed != 0) begin
+      fail($sformatf("threshold write answered OKAY before slice 0 held it: %0d of %0d samples after the response met the old threshold",
+                     missed, queues.size()));
+    end
   endtask
 
   // release the cfg reset just after a cfg edge and offer a transfer as the domain leaves reset

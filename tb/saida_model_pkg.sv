@@ -7,6 +7,12 @@ package saida_model_pkg;
   localparam int COLLISION_DEPTH = 2;
   localparam int PROFILES = 16;
 
+  // Saida-MBT interface, Sample lanes and Updates, drops and timing: a sample's time is ts_value
+  // TS_LAG edges before it is taken, and a change of time bits 47:15 gives the sweep the bank cycle
+  // of the samples taken SWEEP_LAG edges after the change
+  localparam int TS_LAG = 3;
+  localparam int SWEEP_LAG = 5;
+
   localparam logic [47:0] LONG_AGE = 48'h80_0000;
   localparam logic [19:0] START_RESET = 20'hFFFFF;
   localparam logic [19:0] END_RESET = 20'h0;
@@ -145,6 +151,7 @@ package saida_model_pkg;
     longint records_matched [SLICES];
     longint records_skipped [SLICES];
     logic [47:0] last_now;
+    bit          sweep_due [SWEEP_LAG - TS_LAG];
     longint peak_buffer;
 
     function new();
@@ -176,6 +183,9 @@ package saida_model_pkg;
           buffer[s][b].delete();
         end
         pending[s].delete();
+      end
+      foreach (sweep_due[k]) begin
+        sweep_due[k] = 1'b0;
       end
       clear_counters();
     endfunction
@@ -290,8 +300,13 @@ package saida_model_pkg;
                        logic [31:0] valid, logic [287:0] queue, logic [639:0] depth);
       bit sweep;
 
-      // a change of time bits 47:15 gives this cycle of every bank to the sweep
-      sweep = now[47:15] != last_now[47:15];
+      // now already lags ts_value by TS_LAG, so a change seen here takes every bank
+      // SWEEP_LAG - TS_LAG steps later
+      sweep = sweep_due[0];
+      for (int k = 0; k < SWEEP_LAG - TS_LAG - 1; k++) begin
+        sweep_due[k] = sweep_due[k + 1];
+      end
+      sweep_due[SWEEP_LAG - TS_LAG - 1] = now[47:15] != last_now[47:15];
       last_now = now;
       for (int s = 0; s < SLICES; s++) begin
         update_t fresh [BANKS][$];
