@@ -7,7 +7,8 @@ in the plan and the testbench run or flow run that covers it. Testbench runs
 are named by their plusargs (``test=order`` and so on). Rows 15 to 18 come from
 a second reading of the plan. Rows 19 to 24 come from a reading of the change
 that registers the control bus, its status and the timestamp along the band
-and takes the configuration signals into ``core_clk`` copies.
+and takes the configuration signals into ``core_clk`` copies. Row 25 comes
+from a reading of the interface against the RTL.
 
 .. list-table::
    :header-rows: 1
