@@ -55,15 +55,9 @@ saida_slice_DECAP_CELLS := $(foreach flavour,L SL R,$(foreach size,10 6 4 2 1,DE
 saida_slice_FILL_CELLS := $(foreach flavour,L SL R,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
 
 # ECO: threshold-voltage swaps alone on the routed slice. The ECO that
-# resizes and buffers (flow/scripts/eco.tcl) stopped twice on DRT-1231, a pin
-# without an access point beside the changed cells, after more than an hour
-# of rerouting each time (slice-7). Run from the swapped database with slew
-# repair alone (ECO_FROM=swap ECO_REPAIR=design), it split the one net of
-# fanout 60 over the slew limit and stopped on DRT-1231 again, on a scan
-# enable pin, with the nets of the cells within 2 um and then 5 um of the new
-# buffer rewired (slice-9 attempts). A third attempt, with a free site on each
-# side of the new buffer and the ECO's retry on DRT-1231, stopped on the same
-# pin, routed through its first pass after that pin's nets were rewired, and
-# stopped again in its third pass on another flip-flop's scan enable pin; it
-# was ended there.
+# resizes and buffers (flow/scripts/eco.tcl) stopped on DRT-1231 in slice-7
+# and slice-9. In slice-9 the pins lay far from the changed cell, on wires
+# that the first route had cut at a gcell line on the pin itself, and wider
+# rewiring around the change could not reach them. eco.tcl now rewires such
+# nets before it routes, but has not run on the slice since.
 saida_slice_ECO_SCRIPT := flow/scripts/eco_swap.tcl

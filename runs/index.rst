@@ -197,3 +197,6 @@ Records:
   and their sum at 1x and 1.25x, and the point-to-point resistance from the
   bumps to every register file, with the drop maps ``saida_mbt_ir.png`` and
   ``saida_slice_ir.png``
+* ``routing.rst`` (slice-8, slice-9, top-7): why ECO routes stopped on
+  DRT-1231 (first-route wires cut on the pin at a gcell line) and where the
+  first pass's violations come from (scan flip-flops on M2)

@@ -131,9 +131,6 @@ proc split_net {net} {
   }
   $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   $copy setPlacementStatus PLACED
-  # a site free on each side keeps the pin access of the neighbours as it
-  # was routed (DRT-1231 on a neighbour's scan enable pin, slice-9 attempts)
-  set_placement_padding -instances [get_cells $name] -left 1 -right 1
   return 1
 }
 
@@ -215,10 +212,8 @@ dict for {name state} $insts_after {
   }
 }
 
-# The router finds no access point on some pins of untouched cells beside
-# the changed ones (DRT-1231 in the first slice ECO, on a scan enable pin),
-# so the nets of every cell within ECO_HALO microns of a changed cell are
-# rewired too.
+# the nets of every cell within ECO_HALO microns of a changed cell are
+# rewired too, so that their pins are reached again beside the new cells
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round([setting ECO_HALO 2.0] * $dbu)}]
 set bucket [expr {4 * $halo}]
@@ -275,8 +270,87 @@ foreach net [$block getNets] {
     incr rewired
   }
 }
-set changes [format "$stage: %d cells added, moved or changed, %d cells within %.1f um of them; %d nets rewired" \
-  [dict size $moved] [dict size $neighbours] [setting ECO_HALO 2.0] $rewired]
+
+# The router cuts its wires where its work areas end, on gcell lines, and the
+# database keeps the cuts. A cut that lies on a pin of the net itself stops a
+# later route with DRT-1231 once a work area ends on that line with the pin's
+# access points beyond it (slice-9, far from the changed cell), so such nets
+# are rewired as well.
+proc nets_cut_on_own_pin {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set lines {}
+  foreach x [$grid getGridX] {
+    dict set lines x$x 1
+  }
+  foreach y [$grid getGridY] {
+    dict set lines y$y 1
+  }
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set cuts {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set last ""
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+          $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+        set last ""
+        continue
+      }
+      if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
+        continue
+      }
+      if {$op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [$decoder getPoint_ext]
+      } else {
+        set point [concat [$decoder getPoint] -1]
+      }
+      if {$last ne "" && [lrange $last 0 1] ne [lrange $point 0 1]} {
+        set axis [expr {[lindex $last 1] == [lindex $point 1] ? "x" : "y"}]
+        foreach end [list $last $point] {
+          lassign $end x y extension
+          if {$extension == 0 && [dict exists $lines $axis[set $axis]]} {
+            lappend cuts [list [[$decoder getLayer] getName] $x $y]
+          }
+        }
+      }
+      set last $point
+    }
+    if {![llength $cuts]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      foreach shape [$iterm getGeometries] {
+        lassign $shape layer box
+        foreach cut $cuts {
+          lassign $cut name x y
+          if {$name eq [$layer getName] && $x >= [$box xMin] && $x <= [$box xMax] &&
+              $y >= [$box yMin] && $y <= [$box yMax]} {
+            lappend found [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$net getName]]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+set cut_pins [nets_cut_on_own_pin]
+set recut 0
+foreach entry $cut_pins {
+  set net [$block findNet [lindex $entry 1]]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr recut
+  }
+}
+puts "eco: [llength $cut_pins] pins with a wire cut on them at a gcell line ([join [lmap entry $cut_pins {lindex $entry 0}] {, }]); $recut more nets rewired"
+
+set changes [format "$stage: %d cells added, moved or changed, %d cells within %.1f um of them; %d nets rewired, %d more cut on their own pin" \
+  [dict size $moved] [dict size $neighbours] [setting ECO_HALO 2.0] $rewired $recut]
 puts $changes
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
@@ -284,54 +358,7 @@ global_route -end_incremental -congestion_report_file $reports/${stage}_congesti
 filler_placement -prefix FILL_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
 global_connect
 check_placement -verbose
-# The router can stop with DRT-1231, a pin without an access point, on a
-# cell that the ECO did not touch (slice-9 attempts, twice). The wires of
-# every net on such a cell are taken out and the route runs again, as the
-# stock flow's notes advise, at most ECO_ROUTE_RETRIES times.
-proc nets_of_pin {name} {
-  set block [ord::get_db_block]
-  set slash [string last / $name]
-  set inst_name [string range $name 0 [expr {$slash - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ ""} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "eco: no instance $inst_name for the router's pin $name"
-  }
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-set retries [setting ECO_ROUTE_RETRIES 3]
-for {set attempt 0} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {set pin}]]
-  if {![llength $pins] || $attempt >= $retries} {
-    error "eco: detailed route stopped: $message"
-  }
-  set cleared 0
-  foreach pin $pins {
-    foreach net [nets_of_pin $pin] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-  }
-  puts "eco: route attempt $attempt stopped on [llength $pins] pins without access point ([join $pins {, }]); $cleared nets rewired"
-  append changes "\nroute attempt $attempt: DRT-1231 on [join $pins {, }], $cleared nets rewired"
-}
+detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
 set input [open $reports/${stage}_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $input]]
 close $input
