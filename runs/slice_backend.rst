@@ -314,3 +314,16 @@ The fanout limit costs 95 ps of setup before repair, which the tree's setup
 repair takes back, and about 280 more hold buffers. The views give an
 insertion delay of 224.6 ps at SS and 142.0 ps at FF (slice-8: 229.6 and
 146.2 ps) and a clock pin capacitance of 11.6 fF.
+
+Sign-off of slice-10
+--------------------
+
+The first whole run with ``--record`` ended SIGNOFF FAIL on one item only:
+electrical passed, so its pending row no longer matched a failure and had to
+go. The second run read the testbench while it was being changed, and its
+mutant check's clean run failed on ``test=cfg_reset``; it is not counted. The
+third, from a clean worktree of commit ``00f005c`` on six jobs, ended
+**SIGNOFF PASS**: 28 checks passed, among them slack, electrical, clocks,
+drc, lvs, ir, power, bench, coverage and mutants
+(``runs/reports/slice-10_signoff.txt``). Setup +28.0 ps, hold +0.3 ps at the
+worst corner, 28.6 mW.

@@ -51,14 +51,15 @@ plan's size estimates (`runs/slice_size.rst`).
 
 ## Status
 
-The design is **not signed off**.
+The design is **not signed off**: the slice is, the top is not.
 
 Closed:
 
-* The slice. Run slice-10 moved the slice's clock pin to its south edge and
-  split nets above fanout 24 before the tree, which cured slice-8's only
-  sign-off miss (one net of fanout 60 over the slew limit). Its whole
-  `signoff` run is on record (`runs/slice_backend.rst`).
+* The slice is signed off: run slice-10's whole `signoff` run ended
+  **SIGNOFF PASS** (`runs/reports/slice-10_signoff.txt`). It moved the
+  slice's clock pin to its south edge and split nets above fanout 24 before
+  the tree, which cured slice-8's only miss (one net of fanout 60 over the
+  slew limit).
 * The control bus and the timestamp no longer cross the strip in one cycle,
   and every `cfg_clk` signal the bridge reads is first taken into a
   `core_clk` register beside the AXI4-Lite registers (commit `d029d75`,
@@ -80,8 +81,11 @@ Open (the sign-off misses are also rows of `signoff/pending`):
   aim of half the period: a slice's pin is about 640 um of wire from the
   clock pin.
 * The top's `levels` check stays open until the top is signed off.
-* Top-7's routed database is the one the hand-off views and the
-  point-to-point analysis were built from.
+* Top-7's routed database, with slice-8, is the one the hand-off views, the
+  integration notes and the point-to-point analysis were built from.
+* The ECO now rewires nets whose first-route wire was cut on their own pin,
+  the cause of every DRT-1231 stop (`runs/routing.rst`), but it has not run
+  on either level since.
 
 ## Building
 
