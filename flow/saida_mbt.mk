@@ -211,8 +211,11 @@ $(saida_mbt_OUT)/final/saida_mbt.def $(saida_mbt_OUT)/final/saida_mbt.spef $(sai
 # corners: slew, setup and hold repair, the crossings between core_clk and
 # cfg_clk left out of the hold repair (each detailed route of the top costs
 # a pass over the whole die, so there is one); the platform's M8 and M9 take
-# the extraction rules' resistance first
-saida_mbt_ECO_ENV := $(saida_mbt_BACKEND_ENV) MODIFY_LOOP= ECO_RC_TCL=$(TOP_FLOW)/layer_rc.tcl ECO_HALO=2.0
+# the extraction rules' resistance first. Top-9c's ECO at a 2 um halo
+# rewired 19,561 nets around 378 changed cells, most of a detailed route;
+# 0.5 um takes the cells beside a change in its row and the rows above and
+# below, and nets cut on their own pins are rewired whatever the halo.
+saida_mbt_ECO_ENV := $(saida_mbt_BACKEND_ENV) MODIFY_LOOP= ECO_RC_TCL=$(TOP_FLOW)/layer_rc.tcl ECO_HALO=0.5
 $(saida_mbt_OUT)/eco/inputs.sha: FORCE
 	$(call stamp,flow/scripts/eco.tcl flow/scripts/fill.tcl $(TOP_FLOW)/layer_rc.tcl flow/scripts/open.tcl flow/scripts/checks.tcl \
 	  flow/scripts/corners.tcl flow/scripts/reports.tcl flow/scripts/hold.tcl $(saida_mbt_SDC) $(SLICE_LEF) \

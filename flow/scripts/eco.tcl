@@ -144,8 +144,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The margin is the one that placement and the tree stage repair with:
+# top-9c's sign-off, on its own extraction, read 8 pins up to 344 ps
+# against the 320 ps limit that this flow's extraction had passed.
 if {"design" in $repairs} {
-  repair_design
+  set margin [setting SLEW_MARGIN 0]
+  repair_design -slew_margin $margin -cap_margin $margin
   set split 0
   foreach net [slew_violators] {
     incr split [split_net $net]
