@@ -104,28 +104,34 @@ the channel beside the clock pin, between slices 3 and 4, drives a trunk
 down to the band. There a balanced binary tree runs along the band, with one
 node over each half, quarter and eighth of the slice row (124.416 um), so
 every path from the root to a slice is the same run of wire and buffers. The
-node over a pair of slices drives their ``core_clk`` pins, which stand on
-the slices' south edges at the middle, and two nodes over the single slices.
-The node over a slice drives two taps over its halves. Each tap drives the
-clock gates below it and one buffer for its ungated registers, and ordinary
-clock trees are built only below those buffers and below the gates. The east
-region has a tap of its own on the node over slice 7, and the divider's
-clock gate hangs on the same node. Paths between a slice and the band
-registers under it therefore share the clock path down to the node over
-their pair of slices, and paths along the band share it down to the nodes
-above both ends.
+node over a pair of slices drives one buffer beside each of their
+``core_clk`` pins, which stand on the slices' south edges at the middle, and
+one buffer ahead of the band's registers under the pair; the node over a
+single slice drives two taps over its halves. Each tap drives the clock gates
+below it and one buffer for its ungated registers, and ordinary clock trees
+are built only below those buffers and below the gates. The east region
+hangs below an east node fed from the node over the last pair of slices, as
+deep as a node over a slice, with one tap for about every 200 of its
+registers (five in top-10), each in the middle of a band of the region by
+height; the divider's clock gate hangs on the east node. Paths between a
+slice and the band registers under it therefore share the clock path down to
+the node over their pair of slices, and paths along the band share it down
+to the nodes above both ends. The spine's horizontal runs lie on M6 and its
+vertical runs on M5 and M7, so that mirrored runs get the same wire.
 
 The slice's registers see its pin's arrival plus its own insertion delay
-(about 240 ps at SS), one node and one tap deeper than the band's registers.
-Buffers ahead of every tap, then ahead of each slice pin, bring the slices'
-registers to the mean arrival of the band's, and delay buffers ahead of each
-clock gate or leaf buffer bring the band's register groups to within a few
-picoseconds of each other. The spine's wire costs about 0.62 ps a micron at
-SS whether it is buffered every 60 or every 124 um, so its nodes drive up to
-130 um each. A slice's pin is about 640 um of wire from the clock pin, so the
-insertion delay at SS is about 450 ps to a slice's pin and about 680 ps to a
-register (third clock spine trial on top-7's placement), more than the aim of
-half the period. No clock net is repaired after the balancing.
+(about 225 ps at SS), one node and one tap deeper than the band's registers.
+Delay buffers ahead of each slice pin bring the slices' registers to the
+mean arrival of the band's, and delay buffers ahead of each clock gate or
+leaf buffer bring the band's register groups to within a few picoseconds of
+each other. The spine's wire costs about 0.62 ps a micron at SS whether it
+is buffered every 60 or every 124 um, so its nodes drive up to 130 um each.
+A slice's pin is about 640 um of wire from the clock pin. In top-10's tree
+stage the insertion delay at SS was about 326 ps to a slice's pin and
+546 ps on average to a register, with the registers' arrivals spread over
+66.9 ps; at global route, after repair, 353 to 368 ps to the slice pins and
+589 ps to a register, spread 78.0 ps. That is more than the aim of half the
+period. No clock net is repaired after the balancing.
 
 Slice pipeline
 --------------
