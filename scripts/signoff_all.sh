@@ -16,9 +16,11 @@ run() {
   times+=("$(( SECONDS - start )) s  $name")
 }
 
-# the slice first, on most of the machine, since the top reads its views
-run "slice to GDS" make slice-gds CPUS=0-13 THREADS=14
-run "slice views from the last database" make slice-views VIEWS_FROM=eco CPUS=0-13 THREADS=14
+# the slice first, since the top reads its views. Seven threads: the
+# slice's detailed route took 1 h 33 min at 7 threads (slice-11) against
+# 1 h 44 min at 14 (slice-10), its first pass 20 min against 25.
+run "slice to GDS" make slice-gds CPUS=0-6 THREADS=7
+run "slice views from the last database" make slice-views VIEWS_FROM=eco CPUS=0-6 THREADS=7
 
 # the slice's sign-off beside the top's flow
 slice_start=$SECONDS
