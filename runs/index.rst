@@ -210,15 +210,33 @@ and macros over the core).
      - 0
      - 0 (router)
      - 1,027 hold buffers
+   * - slice-11
+     - ``91c2ca4``, slice-10's placement, from the tree stage
+     - tree to ECO, GDS, views; whole sign-off ran (figures in ``signoff.csv``, verdict lost with the machine)
+     - +30.2 (sign-off)
+     - -258 (flow, before ECO)
+     - +1.0 (sign-off)
+     - 0
+     - 0 (router)
+     - 973 hold buffers at the tree, 53.7%
+   * - top-10
+     - ``91c2ca4``, on slice-10's views
+     - synthesis to global route; detailed route lost with the machine
+     - -62.4 (global route)
+     - -2,204
+     - +3.4 (global route)
+     - 0
+     -
+     - 534 delay buffers, 7 hold cells
 
 Records:
 
 * ``slice_size.rst`` (slice-1): collision buffer depth and the slice's size
 * ``slice_placement.rst`` (slice-2 to slice-4): placed slices, the record queue and the outline
 * ``top_placement.rst`` (top-1, top-2): the strip floorplan and the merged registers
-* ``slice_backend.rst`` (slice-5 to slice-10): the slice's clock tree,
+* ``slice_backend.rst`` (slice-5 to slice-11): the slice's clock tree,
   routing, ECO, IR drop and whole sign-off runs
-* ``top_backend.rst`` (top-3 to top-9c): the top's clock trees, routing,
+* ``top_backend.rst`` (top-3 to top-10): the top's clock trees, routing,
   RTL and scan changes and whole sign-off runs, and the trials on top-9c's
   databases (clock gate copies, repair at global route)
 * ``power.rst`` (top-6, top-7, slice-8): static drop per rail at each level
@@ -233,3 +251,6 @@ Records:
   sign-off passed, the top's ECO stopped on missing SLVT fill, so the top's
   sign-off, flat timing and targets had nothing to read, and the scan shift
   check failed on slice-10's forked chains
+* ``reports/ci_b37526f.txt``: ``.ci/run`` from a clean worktree of commit
+  ``b37526f`` with an empty HOME on eight cores beside a slice flow: 14
+  steps passed, 15 minutes 12 seconds

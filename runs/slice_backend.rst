@@ -366,3 +366,39 @@ holding all 5,701 (the simulation was not run on that stage's netlist, whose
 clock tap nets share instance names until the ECO renames them). No slice
 has been rebuilt with it; the change reopens the slice from its tree stage,
 and the top's tree stage with it, in the next ``make signoff``.
+
+Slice-11: the scan reorder fix
+------------------------------
+
+Slice-11 is slice-10's placement rebuilt from the clock tree stage with the
+reordering of commit ``47a09ce``, at commit ``91c2ca4``, on seven threads
+(``make slice-gds slice-views VIEWS_FROM=eco CPUS=0-6 THREADS=7``). From the
+flow's logs:
+
+.. code-block:: text
+
+   scan: 5701 flip-flops in 8 chains reordered, hops between leaf clock nets from 3860 to 843
+   hold buffers at the tree stage: 973 (slice-10: 993)
+   detailed route: Number of violations = 0 (first pass 11,308 violations, 19 min 56 s)
+   extracted slow setup: worst -16.0 ps, total -258 ps (before the ECO)
+   extracted hold: worst -3.5 ps slow, -5.4 ps fast (before the ECO)
+   register clock latency slow: mean 228.5 ps, spread 42.5 ps
+
+The ECO (threshold-voltage swaps, 164 s), the GDS and the three views
+(about 43 s each) followed. The core utilization is 53.7% again, as in
+slice-10, against the 52% target: placement ends at 51.4%, and about 1.5
+points are the hold buffers that the register files' 50 ps hold time takes.
+That miss stays listed.
+
+Its whole sign-off run (``signoff run signoff/saida_slice.toml -j 7
+--record``) ended and wrote its figures to ``runs/signoff.csv``: setup
++30.2 ps, hold +1.0 ps, 28.55 mW, 282,658 um of wire. The machine was
+replaced before the run's report, verdict and layout picture were copied
+out, so slice-11 has no verdict on record; slice-12, the same commit's
+slice rebuilt from a clean build folder, stands in for it (below, when it
+has ended).
+
+Detailed route threads. Slice-11's detailed route took 1 hour 33 minutes on
+seven threads, its first pass 19 min 56 s; slice-10's took 1 hour 44 minutes
+on fourteen, its first pass 24 min 36 s. Fewer threads were faster on this
+design, so ``make signoff`` now builds the slice on seven.

@@ -838,3 +838,35 @@ moved each ``scan_out`` port off a net that kept the port's name, so the
 written netlist joins that net, driven by slice 7's scan output, to the
 port, which an output buffer drives. The stitch now renames the net; no
 top has been built with it.
+
+Top-10: the scan stitch rename and the repair at global route
+--------------------------------------------------------------
+
+Top-10 is the top rebuilt from synthesis at commit ``91c2ca4`` on slice-10's
+views and GDS (slice-11's were not ready), on eight threads. It carries the
+scan stitch that renames the net each scan output port leaves, and the
+global-route stage that repairs slew and setup with global-route parasitics
+and routes the repaired netlist afresh. From the flow's logs:
+
+.. code-block:: text
+
+   placement: scan_out[i] nets own; slice_scan_out_i nets hold u_slice7/scan_out and the next scan input
+   tree stage: setup -203.8 ps before repair, +5.6 ps after, 534 delay buffers
+   hold stage: 7 hold cells (all on scan inputs), fast hold +8.0 ps
+   global route: setup -102.6 ps before repair, -62.4 ps after, total -2,204 ps; hold +3.4 ps; no overflow
+
+The global-route figures are those of the trial on top-9c's database
+(``build/trial-grt2``). The two worst paths are clock gate enables: band[1]'s
+``b_record[30]`` into band[0]'s spare and head clock gate enable (-62.4 ps),
+and band[3]'s head into band[4]'s clock gate enable (-55.0 ps), which shares
+only the spine's centre with its launch. A clock gate sits at the head of
+its leaf, so its clock arrives a leaf's insertion before the registers' and
+an enable path that runs along the band loses that much; the fix lies in
+the enable's register or the gate's place on the spine, and none has been
+made.
+
+Top-10's detailed route started on eight threads with the ECO of commit
+``517073c`` to follow (0.5 um halo, the flow's 20% slew and capacitance
+margin). The machine was replaced while it ran, with the build folder, so
+top-10 has no routed result and no sign-off. The tree stage's clock
+figures are in the specification's clock distribution section.
