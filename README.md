@@ -158,7 +158,10 @@ function checks six, the slice's four, and the top synthesis with the short
 checks two. Global placement gains little from more threads and sets the
 wall time. Each step's log is kept in `build/ci/logs` and printed with its
 wall time. On 3 cores CI took 36 and 52 minutes (the machine shared with a
-detailed route); the CI run of commit `d816ea2` took 728 s.
+detailed route); the CI run of commit `d816ea2` took 728 s. `.ci/run` from a
+clean worktree of commit `b37526f`, with an empty HOME and eight cores beside
+a slice flow on the other seven, passed all 14 steps in 912 s
+(`runs/reports/ci_b37526f.txt`); the top's mutants (901 s) set its wall time.
 
 ## Sign-off
 
