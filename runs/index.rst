@@ -228,13 +228,22 @@ and macros over the core).
      - 0
      -
      - 534 delay buffers, 7 hold cells
+   * - slice-12
+     - ``b37526f``, from an empty build folder
+     - synthesis to ECO, GDS, views, whole sign-off: SIGNOFF PASS
+     - +30.2 (sign-off)
+     - 0
+     - +1.0 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 53.7%
 
 Records:
 
 * ``slice_size.rst`` (slice-1): collision buffer depth and the slice's size
 * ``slice_placement.rst`` (slice-2 to slice-4): placed slices, the record queue and the outline
 * ``top_placement.rst`` (top-1, top-2): the strip floorplan and the merged registers
-* ``slice_backend.rst`` (slice-5 to slice-11): the slice's clock tree,
+* ``slice_backend.rst`` (slice-5 to slice-12): the slice's clock tree,
   routing, ECO, IR drop and whole sign-off runs
 * ``top_backend.rst`` (top-3 to top-10): the top's clock trees, routing,
   RTL and scan changes and whole sign-off runs, and the trials on top-9c's
@@ -254,3 +263,5 @@ Records:
 * ``reports/ci_b37526f.txt``: ``.ci/run`` from a clean worktree of commit
   ``b37526f`` with an empty HOME on eight cores beside a slice flow: 14
   steps passed, 15 minutes 12 seconds
+* ``reports/slice-12_signoff.txt``: slice-12's whole sign-off run (SIGNOFF
+  PASS, 29 checks) and the scan shift check on its netlist (8 chains pass)

@@ -402,3 +402,24 @@ Detailed route threads. Slice-11's detailed route took 1 hour 33 minutes on
 seven threads, its first pass 19 min 56 s; slice-10's took 1 hour 44 minutes
 on fourteen, its first pass 24 min 36 s. Fewer threads were faster on this
 design, so ``make signoff`` now builds the slice on seven.
+
+Slice-12: slice-11's commit from a clean build folder
+-----------------------------------------------------
+
+Slice-12 is the slice of commit ``b37526f`` (whose slice inputs are those of
+``91c2ca4``) built from synthesis in an empty build folder on seven threads,
+the first 15 minutes beside a CI run on the other eight cores:
+
+.. code-block:: text
+
+   synthesis to ECO, GDS and three views: 5,990 s
+   detailed route: 1 h 2 min 24 s, Number of violations = 0
+   sign-off (-j 7): 1,330 s, SIGNOFF PASS saida_slice: 29 passed
+   setup +30.2 ps, hold +1.0 ps, 28.55 mW, 282,658 um of wire
+   scan shift check on the sign-off's netlist: SCAN SHIFT PASS: 8 chains, 841 shifts
+
+Its figures are slice-11's to the last digit, so slice-11's record in
+``runs/signoff.csv`` is reproduced. The scan chains no longer fork: eight
+chains of 712 and 713 flip-flops hold all 5,701. The excerpt is
+``reports/slice-12_signoff.txt``; ``saida_slice_routed.png`` is slice-12's
+ECO database. The top has not been built on slice-12's views.
