@@ -31,16 +31,16 @@ flow's own reports.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| slice: setup and hold, every mode and corner | 909 ps, no negative slack | setup +28.0 ps, hold +0.3 ps (sign-off) | slice-10 | `6f8366c` |
+| slice: setup and hold, every mode and corner | 909 ps, no negative slack | setup +30.2 ps, hold +1.0 ps (sign-off) | slice-12 | `b37526f` |
 | top: setup and hold, every mode and corner | 909 ps, no negative slack | setup -72.0 ps at SS, hold -10.7 ps at FF on one scan hop (sign-off of the routed database, before its ECO) | top-9c | `b857186` |
 | top: port register skew, clock slew | 45 ps, 60 ps | 30.4 ps, 39.8 ps (sign-off) | top-9c | `b857186` |
 | samples applied per cycle (engine) | at least 32 | 32 | slice-10 sign-off bench | `6f8366c` |
 | sample to export record, no contention | at most 20 cycles | 16 | slice-10 sign-off bench | `6f8366c` |
-| slice utilization | 52% | 53.7% routed | slice-10 | `6f8366c` |
+| slice utilization | 52% | 53.7% routed | slice-12 | `b37526f` |
 | channels between slices | at most 10 um | 3.456 um | top-6 to top-9c | `10aaf20` |
 | SLVT share of cells | at most 35% | slice 2.7% after the ECO, top 1.6% after the tree | slice-10, top-9c | `6f8366c`, `b857186` |
 | static IR drop per rail at 1.25 x burst-storm power | 3% (1.8% top, 0.6% slice at 1x) | top 1.91% VDD, 1.26% VSS; slice 0.50%, 0.51%; sum at most 2.41% | top-6, slice-8 | `10aaf20`, `158d0d5` |
-| slice power, SS, burst-storm activity | | 28.6 mW (sign-off) | slice-10 | `6f8366c` |
+| slice power, SS, burst-storm activity | | 28.6 mW (sign-off) | slice-12 | `b37526f` |
 | top power, SS, burst-storm activity | | 240.6 mW (sign-off, 228.5 mW of it the register files) | top-9c | `b857186` |
 | slice instances | about 24,000 | 36,745 (35,024 cells, 1,711 taps, 10 macros) | slice-10 | `6f8366c` |
 | top instances | about 12,000 | 37,470 placed cells (sign-off), 1,027 of them hold buffers (flow) | top-9c | `b857186` |
@@ -58,10 +58,13 @@ top is routed but not signed off.
 
 Closed:
 
-* The slice's sign-off passes: slice-10 ended **SIGNOFF PASS** in its
-  recorded run (`runs/reports/slice-10_signoff.txt`) and again, 29 checks,
-  inside `make signoff` from a clean worktree of commit `b857186`
-  (`runs/reports/make_signoff_b857186.txt`).
+* The slice's sign-off passes: slice-12, the slice of commit `b37526f`
+  built from an empty build folder, ended **SIGNOFF PASS**, 29 checks
+  (`runs/reports/slice-12_signoff.txt`), with the figures that slice-11's
+  recorded run wrote to `runs/signoff.csv`. Slice-10 had passed before
+  (`runs/reports/slice-10_signoff.txt`, and inside `make signoff` from a
+  clean worktree of commit `b857186`). The top has not yet been built on
+  slice-12's views.
 * The control bus and the timestamp no longer cross the strip in one cycle,
   and every `cfg_clk` signal the bridge reads is first taken into a
   `core_clk` register beside the AXI4-Lite registers (commit `d029d75`,
@@ -76,12 +79,11 @@ Closed:
 
 Open (the sign-off misses are also rows of `signoff/pending`):
 
-* Slice-10's scan chains fork: chains 0, 4 and 5 each reach a buffer that
-  feeds a second scan input, so 87 flip-flops a slice cannot be unloaded,
-  and the project's scan shift check fails on its netlist. The sign-off
-  command does not trace chains. The reordering after the tree is fixed
-  (commit `47a09ce`, shown on a tree-stage run of slice-10's placement) but
-  no slice has been rebuilt with it (`runs/slice_backend.rst`).
+* Slice-10's scan chains forked (87 flip-flops a slice could not be
+  unloaded). With the reordering of commit `47a09ce`, slice-12's eight
+  chains hold all 5,701 flip-flops and the scan shift check passes on its
+  netlist; no top has been built on a slice with whole chains, so the
+  engine's scan shift is not yet shown (`runs/slice_backend.rst`).
 * Slice utilization is 53.7% against the 52% target within 1.5 points, so
   the project's target check fails.
 * The top is not signed off. Top-9c's routed database, before its ECO,
