@@ -139,6 +139,12 @@ saida_mbt_HOLD_MARGIN := 8
 saida_mbt_HOLD_CELLS := HB*xp67_ASAP7_75t_L
 saida_mbt_SETUP_ITERATIONS := 1500
 saida_mbt_HOLD_BUFFER_PERCENT := 5
+# The hold stage repairs paths out of the slices against their models'
+# delays derated by this factor on top of the SDC's early derate: flat
+# timing of top-11 read those paths up to 16 ps worse than the models did
+# (flow/top/hold.tcl gives the path).
+saida_mbt_SLICE_HOLD_DERATE := 0.88
+saida_mbt_SDC_EARLY_DERATE := 0.95
 # the hold stage's own bound: the first session of top-7's first trial
 # stopped at 5% with 1,874 endpoints left at the fast corner
 saida_mbt_HOLD_STAGE_BUFFER_PERCENT := 10
@@ -179,10 +185,11 @@ $(saida_mbt_OUT)/cts/saida_mbt.odb: $(saida_mbt_OUT)/cts/inputs.sha $(saida_mbt_
 $(saida_mbt_OUT)/hold/inputs.sha: FORCE
 	$(call stamp,$(TOP_FLOW)/hold.tcl $(TOP_FLOW)/scan_padding.tcl flow/scripts/open.tcl flow/scripts/checks.tcl flow/scripts/corners.tcl \
 	  flow/scripts/reports.tcl $(saida_mbt_SDC) $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF),$(saida_mbt_BACKEND_ENV) \
-	  $(saida_mbt_HOLD_STAGE_BUFFER_PERCENT))
+	  $(saida_mbt_HOLD_STAGE_BUFFER_PERCENT) $(saida_mbt_SLICE_HOLD_DERATE) $(saida_mbt_SDC_EARLY_DERATE))
 
 $(saida_mbt_OUT)/hold/saida_mbt.odb: $(saida_mbt_OUT)/hold/inputs.sha $(saida_mbt_OUT)/cts/saida_mbt.odb
 	env $(saida_mbt_BACKEND_ENV) HOLD_BUFFER_PERCENT=$(saida_mbt_HOLD_STAGE_BUFFER_PERCENT) CORNERS='slow fast' \
+	  SLICE_HOLD_DERATE=$(saida_mbt_SLICE_HOLD_DERATE) SDC_EARLY_DERATE=$(saida_mbt_SDC_EARLY_DERATE) \
 	  HOLD_TO=$(saida_mbt_OUT)/hold/saida_mbt_both.odb \
 	  $(OPENROAD) $(saida_mbt_OUT)/logs/hold_both.log $(TOP_FLOW)/hold.tcl
 	env $(saida_mbt_BACKEND_ENV) CORNERS=fast HOLD_FROM=$(saida_mbt_OUT)/hold/saida_mbt_both.odb HOLD_CROSSINGS_ONLY=1 \

@@ -13,6 +13,12 @@ proc driver_iterm {net} {
   return NULL
 }
 
+# the cells that a chain is followed through: buffers and inverters that
+# repair put on the way (the top adds the AND gate ahead of a lockup latch)
+proc followed {master} {
+  regexp {^(BUF|INV|HB)} $master
+}
+
 # a gate's output carries the chain on: in a slice it drives the scan
 # output, at the top a lockup latch ahead of the next slice; buffers and
 # inverters that repair put on the way are followed
@@ -33,12 +39,83 @@ proc leads_on {output {depth 0}} {
       return 1
     }
     set next [$inst findITerm Y]
-    if {$depth < 4 && [regexp {^(BUF|INV|HB)} $master] && $next ne "NULL" && [$next getNet] ne "NULL" &&
+    if {$depth < 4 && [followed $master] && $next ne "NULL" && [$next getNet] ne "NULL" &&
         [leads_on $next [expr {$depth + 1}]]} {
       return 1
     }
   }
   return 0
+}
+
+# a gate's output that carries the chain on and nothing else: every load
+# leads on to the scan output or a lockup latch
+proc scan_only {output {depth 0}} {
+  set net [$output getNet]
+  foreach port [$net getBTerms] {
+    if {![string match scan_out* [$port getName]]} {
+      return 0
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "D" && [string match DLL* $master]} {
+      continue
+    }
+    set next [$inst findITerm Y]
+    if {$depth < 4 && [followed $master] && $next ne "NULL" && [$next getNet] ne "NULL" &&
+        [scan_only $next [expr {$depth + 1}]]} {
+      continue
+    }
+    return 0
+  }
+  return 1
+}
+
+# The pins past a shared buffer that carry the chain on. Where repair put a
+# buffer on the last flip-flop's output that drives functional loads as well
+# as the way on to the scan output or a lockup latch, the buffer stays on
+# that flip-flop with its functional loads, and only the pins past it that
+# lead on move to the new last flip-flop: moved whole, the buffer took the
+# functional loads with it (top-11: equiv found 834 registers whose next
+# state differed). The way is followed through buffers alone, so the pins
+# keep their polarity; a shared inverter or gate stops the stage.
+proc shared_scan_pins {net {depth 0}} {
+  set pins {}
+  set ports {}
+  foreach port [$net getBTerms] {
+    if {[string match scan_out* [$port getName]]} {
+      lappend ports $port
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "D" && [string match DLL* $master]} {
+      lappend pins $iterm
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || ![leads_on $output]} {
+      continue
+    }
+    if {[scan_only $output]} {
+      lappend pins $iterm
+    } elseif {$depth < 4 && [regexp {^(BUF|HB)} $master]} {
+      lassign [shared_scan_pins [$output getNet] [expr {$depth + 1}]] more more_ports
+      lappend pins {*}$more
+      lappend ports {*}$more_ports
+    } else {
+      error "scan: [$inst getName] ($master) drives functional loads and the way on to the scan output"
+    }
+  }
+  return [list $pins $ports]
 }
 
 proc scan_output_net {inst} {
@@ -101,6 +178,7 @@ proc branch_changes {order} {
 }
 
 set reordered 0
+set split_tails 0
 set continued 0
 set changes_before 0
 set changes_after 0
@@ -109,13 +187,24 @@ foreach chain $chains {
   set head_net [[[lindex $chain 0] findITerm SI] getNet]
   set tail_net [[[lindex $chain end] findITerm QN] getNet]
   set tail_pins {}
+  set shared_pins {}
+  set shared_ports {}
   foreach iterm [$tail_net getITerms] {
     set output [[$iterm getInst] findITerm Y]
     if {[$iterm isOutputSignal] || $output eq "NULL" || [$output getNet] eq "NULL"} {
       continue
     }
-    if {[leads_on $output]} {
+    if {![leads_on $output]} {
+      continue
+    }
+    if {[scan_only $output]} {
       lappend tail_pins $iterm
+    } elseif {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lassign [shared_scan_pins [$output getNet]] more more_ports
+      lappend shared_pins {*}$more
+      lappend shared_ports {*}$more_ports
+    } else {
+      error "scan: [[$iterm getInst] getName] drives functional loads and the way on to the scan output"
     }
   }
   set tail_ports {}
@@ -155,8 +244,19 @@ foreach chain $chains {
     $port disconnect
     $port connect $previous
   }
+  if {$previous ne $tail_net} {
+    foreach iterm $shared_pins {
+      $iterm disconnect
+      $iterm connect $previous
+    }
+    foreach port $shared_ports {
+      $port disconnect
+      $port connect $previous
+    }
+    incr split_tails [expr {[llength $shared_pins] + [llength $shared_ports] > 0}]
+  }
   incr reordered [llength $chain]
-  if {[llength $tail_pins] || [llength $tail_ports]} {
+  if {[llength $tail_pins] || [llength $tail_ports] || [llength $shared_pins] || [llength $shared_ports]} {
     incr continued
   }
 }
@@ -191,4 +291,5 @@ for {set changed 1} {$changed} {} {
   }
 }
 puts "scan: $unloaded buffers left without a load removed"
+puts "scan: $split_tails chain ends behind a buffer with functional loads, only the pins past it moved"
 puts "scan: $reordered flip-flops in [llength $chains] chains reordered, hops between leaf clock nets from $changes_before to $changes_after"

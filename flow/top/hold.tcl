@@ -40,6 +40,20 @@ if {[llength $corners] > 1} {
 if {[info exists ::env(HOLD_CROSSINGS_ONLY)] && $::env(HOLD_CROSSINGS_ONLY)} {
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks core_clk]
 }
+# The slice's timing model reads hold on the slices' outputs better than
+# flat timing does: in top-11, flat timing read -8.2 ps at FF from u_slice6's
+# rec_data[3] into the band's slice buffer, where sign-off on the model had
+# no hold slack under +7.7 ps. The repair therefore sees the model's delays
+# at SLICE_HOLD_DERATE times the SDC's early derate, which takes about 23 ps
+# off a 190 ps clock to output arc at FF; it scopes the repair only, and
+# sign-off times the SDC alone.
+if {[info exists ::env(SLICE_HOLD_DERATE)] && $::env(SLICE_HOLD_DERATE) ne ""} {
+  set slice_cells [get_lib_cells -quiet */saida_slice]
+  if {![llength $slice_cells]} {
+    error "hold: no saida_slice model to derate"
+  }
+  set_timing_derate -early -cell_delay [expr {$::env(SDC_EARLY_DERATE) * $::env(SLICE_HOLD_DERATE)}] $slice_cells
+}
 estimate_parasitics -placement
 set before [report_corners "hold before repair ($corners)"]
 puts $before
