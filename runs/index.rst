@@ -237,15 +237,33 @@ and macros over the core).
      - 0
      - 0 (sign-off drc)
      - 53.7%
+   * - slice-13
+     - ``681a2f5``, ``make signoff`` from an empty build folder
+     - synthesis to ECO, GDS, views, whole sign-off: SIGNOFF PASS
+     - +30.2 (sign-off)
+     - 0
+     - +1.0 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 53.7%
+   * - top-11
+     - ``681a2f5``, ``make signoff`` on slice-13
+     - synthesis to ECO, GDS, whole sign-off: SIGNOFF FAIL (equiv, rtl, gate simulation, power, ir from a scan reorder fault; slack open)
+     - -17.9 (sign-off)
+     - -170 (sign-off)
+     - +6.5 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 37,881 cells, 79.1%
 
 Records:
 
 * ``slice_size.rst`` (slice-1): collision buffer depth and the slice's size
 * ``slice_placement.rst`` (slice-2 to slice-4): placed slices, the record queue and the outline
 * ``top_placement.rst`` (top-1, top-2): the strip floorplan and the merged registers
-* ``slice_backend.rst`` (slice-5 to slice-12): the slice's clock tree,
+* ``slice_backend.rst`` (slice-5 to slice-13): the slice's clock tree,
   routing, ECO, IR drop and whole sign-off runs
-* ``top_backend.rst`` (top-3 to top-10): the top's clock trees, routing,
+* ``top_backend.rst`` (top-3 to top-11): the top's clock trees, routing,
   RTL and scan changes and whole sign-off runs, and the trials on top-9c's
   databases (clock gate copies, repair at global route)
 * ``power.rst`` (top-6, top-7, slice-8): static drop per rail at each level
@@ -265,3 +283,8 @@ Records:
   steps passed, 15 minutes 12 seconds
 * ``reports/slice-12_signoff.txt``: slice-12's whole sign-off run (SIGNOFF
   PASS, 29 checks) and the scan shift check on its netlist (8 chains pass)
+* ``reports/make_signoff_681a2f5.txt``: ``make signoff`` from a clean
+  checkout of commit ``681a2f5`` with an empty build folder (slice-13 and
+  top-11), 3 hours 57 minutes: step times, both sign-off verdicts, the scan
+  shift, flat timing and target checks, and the equivalence check run on
+  each of top-11's stage databases

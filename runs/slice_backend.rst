@@ -423,3 +423,15 @@ Its figures are slice-11's to the last digit, so slice-11's record in
 chains of 712 and 713 flip-flops hold all 5,701. The excerpt is
 ``reports/slice-12_signoff.txt``; ``saida_slice_routed.png`` is slice-12's
 ECO database. The top has not been built on slice-12's views.
+
+Slice-13: the slice of a whole ``make signoff``
+-----------------------------------------------
+
+Slice-13 is the slice of ``make signoff`` run from a clean checkout of
+commit ``681a2f5`` with an empty build folder (its slice inputs are those of
+``b37526f``), on seven threads: synthesis to GDS in 3,205 s (detailed route
+41 minutes, 0 violations), views in 67 s, and its sign-off beside the top's
+flow, **SIGNOFF PASS**, 29 checks. Setup +30.2 ps, hold +1.0 ps, 28.55 mW and
+282,658 um of wire are slice-12's figures to the last digit
+(``reports/make_signoff_681a2f5.txt``). The scan shift check on its netlist
+passed inside the top's (8 chains of 712 and 713 flip-flops).

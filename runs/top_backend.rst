@@ -870,3 +870,61 @@ Top-10's detailed route started on eight threads with the ECO of commit
 margin). The machine was replaced while it ran, with the build folder, so
 top-10 has no routed result and no sign-off. The tree stage's clock
 figures are in the specification's clock distribution section.
+
+Top-11: a whole ``make signoff`` of commit 681a2f5, and a scan reorder fault
+---------------------------------------------------------------------------
+
+Top-11 is the top of ``make signoff`` run from a clean checkout of commit
+``681a2f5`` with an empty build folder, on slice-13 (the slice of the same
+run, whose figures are slice-12's to the last digit). The whole run took
+3 hours 57 minutes: the slice to GDS 53 minutes, the top to GDS 2 hours 14
+minutes (detailed route 50 minutes, ECO 56), the top's sign-off 28 minutes
+(``reports/make_signoff_681a2f5.txt``). From the flow's reports at SS:
+
+.. code-block:: text
+
+   tree stage: setup -193.6 ps before repair, +5.4 ps after, 539 delay buffers
+   hold stage: 1,056 + 7 hold cells (619 on scan inputs), fast hold +8.0 ps
+   global route: setup -91.5 ps before repair, -45.6 ps after, TNS -668 ps; no overflow
+   detailed route: 0 violations; extracted setup -30.7 ps (TNS -503 ps), hold +11.4 ps
+   ECO: 272 cells changed, 4,073 nets rewired, 0 violations; setup -17.9 ps (TNS -170 ps)
+
+Sign-off (``SIGNOFF FAIL``, 21 checks passed): setup -17.9 ps at SS on 29
+of 19,189 endpoints, hold +6.5 ps, lvs, drc, clocks, levels and goals pass,
+and the structure and electrical checks pass for the first time at the top
+(their pending rows are gone). Equivalence against synthesis and against
+the RTL failed on 834 registers (``g_band[4]`` and ``g_band[5]`` merge node
+buffers and horizons), the gate-level bench failed on every workload
+(records of slice 0 never exported), and power and IR could not run, since
+they need the workload to pass on the final netlist.
+
+The equivalence check, run on each stage database of top-11, passed up to
+placement and failed from the tree stage on. The tree stage's scan reorder
+moves the pins that lead on from a chain's last flip-flop to the new last
+one. On one chain the last flip-flop, ``g_band[4]`` ``head[32]``, drove a slew
+buffer that placement repair had put there, and that buffer drove both the
+way on to a lockup latch and an inverter with four functional loads (the
+next node's record multiplexer among them); the reorder moved the buffer
+whole, so those loads read another flip-flop. The reorder now moves only the pins past such
+a buffer that lead on, and stops with an error where the shared cell is an
+inverter or a gate (commit ``7939b62``). In top-11 one chain end was of this
+kind; in the slice none, and the slice's tree-stage database rebuilt with
+the change is byte-identical to slice-13's.
+
+The scan shift check passed at the top with slice-13's netlist: 8 chains of
+6,771 to 6,784 flip-flops, 6,912 shifts. Flat timing failed on hold: -4.3 ps
+at SS, -5.1 ps at TT and -8.2 ps at FF, on paths from a slice's output
+registers into the band's slice buffer (``u_slice6/rec_data[3]`` into
+``g_band[6]`` ``spare_data[3]`` at FF), where sign-off on the slice's model
+had no hold slack under +7.7 ps. The top's hold stage now repairs paths out
+of the slices against the model's delays derated by 0.88 on top of the SDC's
+early derate (commit ``7939b62``). The targets check failed on the slice's
+utilization (53.7% against 52% within 1.5) and on the missing IR figure.
+
+The worst setup paths after the ECO are the merge chain's: a node's head
+and horizon registers into the next node's head registers and clock gate
+enables, through the 48-bit time comparison and one crossing of the band.
+At global route the worst such path had 722 ps of data path, and the
+receiving clock gate's clock came 188 ps ahead of the launching register's,
+the depth of the gated tree below the gate. The ECO's setup repair read
++5.2 ps on its estimates, and -17.9 ps once the 4,073 nets were rerouted.

@@ -32,8 +32,8 @@ flow's own reports.
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | slice: setup and hold, every mode and corner | 909 ps, no negative slack | setup +30.2 ps, hold +1.0 ps (sign-off) | slice-12 | `b37526f` |
-| top: setup and hold, every mode and corner | 909 ps, no negative slack | setup -72.0 ps at SS, hold -10.7 ps at FF on one scan hop (sign-off of the routed database, before its ECO) | top-9c | `b857186` |
-| top: port register skew, clock slew | 45 ps, 60 ps | 30.4 ps, 39.8 ps (sign-off) | top-9c | `b857186` |
+| top: setup and hold, every mode and corner | 909 ps, no negative slack | setup -17.9 ps at SS (29 endpoints), hold +6.5 ps at FF (sign-off; that netlist fails equivalence, see Status) | top-11 | `681a2f5` |
+| top: port register skew, clock slew | 45 ps, 60 ps | 38.9 ps, 58.1 ps at TT (sign-off) | top-11 | `681a2f5` |
 | samples applied per cycle (engine) | at least 32 | 32 | slice-10 sign-off bench | `6f8366c` |
 | sample to export record, no contention | at most 20 cycles | 16 | slice-10 sign-off bench | `6f8366c` |
 | slice utilization | 52% | 53.7% routed | slice-12 | `b37526f` |
@@ -43,7 +43,7 @@ flow's own reports.
 | slice power, SS, burst-storm activity | | 28.6 mW (sign-off) | slice-12 | `b37526f` |
 | top power, SS, burst-storm activity | | 240.6 mW (sign-off, 228.5 mW of it the register files) | top-9c | `b857186` |
 | slice instances | about 24,000 | 36,745 (35,024 cells, 1,711 taps, 10 macros) | slice-10 | `6f8366c` |
-| top instances | about 12,000 | 37,470 placed cells (sign-off), 1,027 of them hold buffers (flow) | top-9c | `b857186` |
+| top instances | about 12,000 | 37,881 placed cells (sign-off), 1,063 of them hold buffers (flow) | top-11 | `681a2f5` |
 
 The static drop figures are estimates, because the register file has only a
 typical model; the specification's power section states the SRAM power
@@ -53,69 +53,59 @@ plan's size estimates (`runs/slice_size.rst`).
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been cut. The
-slice passes its sign-off but fails two of the project's own checks; the
-top is routed but not signed off.
+slice passes its sign-off; the top does not.
+
+`make signoff` ran from a clean checkout of commit `681a2f5` with an empty
+build folder in 3 hours 57 minutes (`runs/reports/make_signoff_681a2f5.txt`):
+6 of its 9 steps passed, and the top's sign-off, flat timing and targets
+failed.
 
 Closed:
 
-* The slice's sign-off passes: slice-12, the slice of commit `b37526f`
-  built from an empty build folder, ended **SIGNOFF PASS**, 29 checks
-  (`runs/reports/slice-12_signoff.txt`), with the figures that slice-11's
-  recorded run wrote to `runs/signoff.csv`. Slice-10 had passed before
-  (`runs/reports/slice-10_signoff.txt`, and inside `make signoff` from a
-  clean worktree of commit `b857186`). The top has not yet been built on
-  slice-12's views.
+* The slice's sign-off passes: slice-13, the slice of that run, ended
+  **SIGNOFF PASS**, 29 checks, with slice-12's figures to the last digit
+  (`runs/slice_backend.rst`).
+* The engine's scan shift passes: eight chains through the top and all
+  eight slices, 6,771 to 6,784 flip-flops each, 6,912 shifts (top-11 with
+  slice-13's netlist).
+* At the top, top-11 passed lvs, drc, clocks, structure, electrical,
+  crossings, levels and goals in one sign-off run, and hold at every corner
+  (+6.5 ps). The structure and electrical rows have left `signoff/pending`.
 * The control bus and the timestamp no longer cross the strip in one cycle,
   and every `cfg_clk` signal the bridge reads is first taken into a
   `core_clk` register beside the AXI4-Lite registers (commit `d029d75`,
   after a review of the specification change, rows 19 to 24 of the design
   review). The bench passes, with the sustained workload at 32 samples a
-  cycle, and no mutant survives at either level (both function checks of
-  that `make signoff`).
+  cycle, and no mutant survives at either level.
 * The top's clock is a designed spine whose horizontal runs all lie on M6,
-  each slice pin on a buffer of its own. Top-9c routed with no violation,
-  and its flow reads -72.0 ps of setup and +11.4 ps of hold at SS with
-  extracted parasitics (`runs/top_backend.rst`).
+  each slice pin on a buffer of its own (`runs/top_backend.rst`).
 
 Open (the sign-off misses are also rows of `signoff/pending`):
 
-* Slice-10's scan chains forked (87 flip-flops a slice could not be
-  unloaded). With the reordering of commit `47a09ce`, slice-12's eight
-  chains hold all 5,701 flip-flops and the scan shift check passes on its
-  netlist; no top has been built on a slice with whole chains, so the
-  engine's scan shift is not yet shown (`runs/slice_backend.rst`).
+* Top-11's layout netlist is not equivalent to its RTL: the tree stage's
+  scan reorder moved a buffer shared by a chain's end and functional logic,
+  so 834 registers of two merge nodes read other flip-flops, and the
+  gate-level bench, power and IR failed with them. Commit `7939b62` fixes
+  the reorder; the slice's tree stage is byte-identical with it, and the
+  top is being rebuilt from its tree stage (top-12). Until then the top has
+  no equivalent routed database.
+* Top setup: -17.9 ps at SS on 29 endpoints (top-11's sign-off), on the
+  merge chain: a node's head and horizon registers into the next node's
+  head registers and clock gate enables through the 48-bit time comparison
+  and one crossing of the band, where the gate's clock arrives about 190 ps
+  ahead of the launching register's.
+* Flat timing of the engine failed on hold, -8.2 ps at FF, on paths from a
+  slice's output registers into the band (the slice's model reads them
+  better than flat timing). The top's hold stage now repairs them against a
+  derated model (commit `7939b62`); no routed top carries that yet.
 * Slice utilization is 53.7% against the 52% target within 1.5 points, so
   the project's target check fails.
-* The top is not signed off. Top-9c's routed database, before its ECO,
-  was judged by a whole sign-off run: setup -72.0 ps at SS (399 of 19,189
-  endpoints), hold -10.7 ps at FF on one scan hop, 8 pins over the slew
-  limit at SS, and the scan outputs' nets read with fighting drivers (the
-  scan stitch kept the port's name on the net that the port left, fixed in
-  commit `54854da`); the clocks check now passes (port register skew
-  30.4 ps, clock slew 39.8 ps). In `make signoff` of commit `b857186`,
-  top-9c's ECO had stopped on missing SLVT fill after its repairs (fixed in
-  commit `1af7e0d`), so the top's sign-off, flat timing and target checks
-  there had nothing to read.
-* The worst top paths run from a merge node's head or horizon registers
-  into the next node's clock gate enables and head registers through weak
-  drivers on long wires. Repair at global route took top-9c's database from
-  -102.6 to -62.4 ps in a trial; the stage now runs it (commit `e5372db`),
-  but no top has been built with it.
-* The flow changes after commit `b857186` (scan reordering, repair at
-  global route, ECO fill, scan output net names) reopen the slice from its
-  tree stage and the top from its placement, so the next `make signoff`
-  rebuilds them. Top-9c's ECO, started at commit `1af7e0d` on the routed
-  database, rewired the nets of every cell within 2 um of its 378 changes
-  (19,561 nets), nearly a whole detailed route, and had not ended when
-  these notes were written; neither had a second sign-off run of the
-  routed top with its GDS, so the top has no drc or lvs verdict.
-* The top's insertion delay at SS is about 560 ps at the registers, over the
+* The top's insertion delay at SS is about 580 ps at the registers, over the
   aim of half the period: a slice's pin is about 640 um of wire from the
   clock pin.
-* The top's `levels` check stays open until the top is signed off.
 * The hand-off views and the point-to-point analysis were built from top-7
-  with slice-8; the integration notes describe top-9c with slice-10 up to
-  global route.
+  with slice-8, and the static drop figures come from top-6 and slice-8;
+  the integration notes describe top-9c with slice-10 up to global route.
 
 ## Building
 
