@@ -222,7 +222,12 @@ $(saida_mbt_OUT)/final/saida_mbt.def $(saida_mbt_OUT)/final/saida_mbt.spef $(sai
 # rewired 19,561 nets around 378 changed cells, most of a detailed route;
 # 0.5 um takes the cells beside a change in its row and the rows above and
 # below, and nets cut on their own pins are rewired whatever the halo.
-saida_mbt_ECO_ENV := $(saida_mbt_BACKEND_ENV) MODIFY_LOOP= ECO_RC_TCL=$(TOP_FLOW)/layer_rc.tcl ECO_HALO=0.5
+# The ECO repairs setup to a margin of its own: top-11's ECO read +5.2 ps on
+# its estimates after repair and -17.9 ps once the changed nets were
+# rerouted and extracted.
+saida_mbt_ECO_SETUP_MARGIN := 25
+saida_mbt_ECO_ENV := $(saida_mbt_BACKEND_ENV) MODIFY_LOOP= ECO_RC_TCL=$(TOP_FLOW)/layer_rc.tcl ECO_HALO=0.5 \
+  SETUP_MARGIN=$(saida_mbt_ECO_SETUP_MARGIN)
 $(saida_mbt_OUT)/eco/inputs.sha: FORCE
 	$(call stamp,flow/scripts/eco.tcl flow/scripts/fill.tcl $(TOP_FLOW)/layer_rc.tcl flow/scripts/open.tcl flow/scripts/checks.tcl \
 	  flow/scripts/corners.tcl flow/scripts/reports.tcl flow/scripts/hold.tcl $(saida_mbt_SDC) $(SLICE_LEF) \
