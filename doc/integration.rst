@@ -13,11 +13,10 @@ Its supply comes only from bumps that land on its M9 grid. Signals are
 routed on M2 to M7 at the top and on M2 to M6 inside the slices, and M8 and
 M9 carry power only.
 
-The layout described here is the top of run top-9c with the signed-off
-slice-10. Top-9c is routed, and its routed database was judged by the
-sign-off command before its ECO (``runs/top_backend.rst``); the figures of
-its later stages are pending, among them the insertion delays that the
-timing views will carry. Figures of earlier runs name their run.
+The pins, clocks and scan figures below describe the top of run top-9c
+with slice-10 unless they name another run; the last whole sign-off is that
+of top-11 with slice-13 (section "What is not signed off"). Figures of
+other runs name their run.
 
 Pins
 ----
@@ -579,60 +578,49 @@ reordering after the clock tree found 17 chains instead of 8, because it
 took the pieces between fanout buffers as chains of their own.
 
 No scan shift simulation of top-9c or slice-10 is on record. The last one
-(``make check-scan-shift``) passed through all eight chains on top-6's
-netlist with slice-8's (``runs/reports/top-6_scan_shift.txt``).
+(``make check-scan-shift``) passed through all eight chains on top-11's
+netlist with slice-13's: 6,771 to 6,784 flip-flops a chain, 6,912 shifts
+(``runs/reports/make_signoff_681a2f5.txt``).
 
 What is not signed off
 ----------------------
 
-The design is not signed off. The top's open items stand in
-``signoff/pending`` with top-6's figures, the run on record. The stopped
-sign-off run of top-7 gave the figures in its column up to the point where
-it was stopped. The figures of this section are those of top-6, top-7 and
-slice-8, and the section will be restated after top-9c's sign-off.
+The design is not signed off. The figures of this section come from
+``make signoff`` of commit ``681a2f5`` from an empty build folder
+(``runs/reports/make_signoff_681a2f5.txt``): slice-13 and top-11.
 
-.. list-table::
+The slice (slice-13) passes its sign-off, **SIGNOFF PASS**, 29 checks:
+setup +30.2 ps, hold +1.0 ps, drop 0.47% on VDD and 0.34% on VSS at
+burst-storm power.
+
+.. list-table:: The top, top-11 (sign-off)
    :header-rows: 1
 
    * - Item
-     - top-6 (sign-off on record)
-     - top-7 (stopped sign-off)
-   * - top setup, SS
-     - -226.8 ps, 1,927 of 16,311 endpoints
-     - -209.2 ps, 1,289 endpoints
-   * - top setup, TT
-     - -57.3 ps
-     - -7.9 ps, one endpoint
-   * - top hold, SS / TT / FF
-     - -15.3 / -59.7 / -97.4 ps, both modes
-     - -50.7 / -53.5 / -61.6 ps
-   * - top pins over the 320 ps slew limit, SS
-     - 84, worst 517 ps on clock leaf buffer inputs
-     - 123, worst 391 ps on a data pin
-   * - top capacitance, one output against 23.04 fF
-     - 25.0 fF
-     - 23.7 fF
-   * - port register skew against 45 ps, SS / TT / FF
-     - 90 / 83 / 80 ps
-     - not reached
+     - Figure
+   * - setup, SS / TT / FF
+     - -17.9 ps on 29 of 19,189 endpoints / +132.5 ps / +192.8 ps
+   * - hold, SS / TT / FF
+     - +21.5 / +12.8 / +6.5 ps, both modes
+   * - port register skew against 45 ps, SS
+     - 38.9 ps
    * - clock slew against 60 ps, TT
-     - 203 ps on 16 pins behind one leaf buffer
-     - not reached
-   * - drc and lvs
+     - 58.1 ps
+   * - structure, electrical, crossings, clocks, lvs, drc, levels
      - pass
-     - not reached, the router reported no violation
+   * - equivalence with synthesis and with the RTL
+     - fail: 834 registers of merge nodes 4 and 5 (a scan reorder fault of
+       the tree stage, fixed in commit ``7939b62``)
+   * - gate-level bench, power, IR
+     - fail and cannot run: the workload fails on that netlist
 
-The slice (slice-8) is open on one item. Between 20 and 25 pins of one net
-of fanout 60 exceed the 320 ps slew limit, at up to 339 ps at SS, 344 ps at
-TT and 366 ps at FF. The slice's setup (+31.3 ps), hold (+2.8 ps), ir, drc
-and lvs pass. The top's levels check stays open while the slice is open. No
-ECO has run on the top.
-
-The project's flat timing check of the two levels (top-6 with slice-8) fails
-in functional mode at all three corners (setup -226.8 ps at SS, hold -97.4
-ps at FF) and on hold in shift mode (-453 ps at SS). The shift-mode figure
-comes from the check itself, which loses ``cfg_clk``'s source latency
-through the held divider gate in OpenSTA, and that weakness is open.
+Top-11 is therefore no hand-off candidate. Its setup misses lie on the
+merge chain, from a node's head and horizon registers into the next node's
+head registers and clock gate enables. The scan shift check passes through
+all eight chains of the engine, 6,771 to 6,784 flip-flops each. The
+project's flat timing check of both levels fails on hold, -4.3 ps at SS,
+-5.1 ps at TT and -8.2 ps at FF, on paths from a slice's output registers
+into the band, which the slice's model reads better than flat timing does.
 
 Capture with ``test_mode`` high and ``scan_en`` low has no constraints and
 is not timed, and no fault coverage was measured. Antennas are not checked,
