@@ -240,6 +240,22 @@ $(saida_mbt_OUT)/eco/saida_mbt.odb: $(saida_mbt_OUT)/eco/inputs.sha $(saida_mbt_
 $(saida_mbt_OUT)/eco/saida_mbt.def $(saida_mbt_OUT)/eco/saida_mbt.spef $(saida_mbt_OUT)/eco/saida_mbt.v: \
   $(saida_mbt_OUT)/eco/saida_mbt.odb
 
+# a second round on the ECO's database, setup repair alone, for what the
+# first round's rerouting took back: top-12's ECO read +25.1 ps on its
+# estimates and -0.7 ps on one endpoint once its 5,527 changed nets were
+# rerouted and extracted
+$(saida_mbt_OUT)/eco2/inputs.sha: FORCE
+	$(call stamp,flow/scripts/eco.tcl flow/scripts/fill.tcl $(TOP_FLOW)/layer_rc.tcl flow/scripts/open.tcl flow/scripts/checks.tcl \
+	  flow/scripts/corners.tcl flow/scripts/reports.tcl flow/scripts/hold.tcl $(saida_mbt_SDC) $(SLICE_LEF) \
+	  $(SLICE_LIB_SS) $(SLICE_LIB_FF),$(saida_mbt_ECO_ENV) setup)
+
+$(saida_mbt_OUT)/eco2/saida_mbt.odb: $(saida_mbt_OUT)/eco2/inputs.sha $(saida_mbt_OUT)/eco/saida_mbt.odb
+	env $(saida_mbt_ECO_ENV) CORNERS='slow fast' ECO_FROM=eco ECO_TO=eco2 ECO_REPAIR='setup' \
+	  $(OPENROAD) $(saida_mbt_OUT)/logs/eco2.log flow/scripts/eco.tcl
+
+$(saida_mbt_OUT)/eco2/saida_mbt.def $(saida_mbt_OUT)/eco2/saida_mbt.spef $(saida_mbt_OUT)/eco2/saida_mbt.v: \
+  $(saida_mbt_OUT)/eco2/saida_mbt.odb
+
 # stream-out of a stage's database (final or eco) with the slice's layout
 # merged in; until the slice is streamed, its cell stays empty
 saida_mbt_GDS_FILES := $(GDS_FILES) $(wildcard $(SLICE_GDS))
@@ -262,14 +278,15 @@ $(saida_mbt_OUT)/%/saida_mbt.png: $(saida_mbt_OUT)/%/saida_mbt.odb
 	env $(saida_mbt_ENV) ODB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash -log $(saida_mbt_OUT)/logs/image_$*.log $(TOP_FLOW)/image.tcl
 
-.PHONY: top-cts top-hold top-groute top-route top-eco top-gds
+.PHONY: top-cts top-hold top-groute top-route top-eco top-eco2 top-gds
 top-cts: $(saida_mbt_OUT)/cts/saida_mbt.odb
 top-hold: $(saida_mbt_OUT)/hold/saida_mbt.odb
 top-groute: $(saida_mbt_OUT)/route/saida_mbt_grt.odb
 top-route: $(saida_mbt_OUT)/final/saida_mbt.odb
 top-eco: $(saida_mbt_OUT)/eco/saida_mbt.odb
-# the stage that is streamed out: the ECO's by default
-TOP_STAGE ?= eco
+top-eco2: $(saida_mbt_OUT)/eco2/saida_mbt.odb
+# the stage that is streamed out: the second ECO round's by default
+TOP_STAGE ?= eco2
 top-gds: $(saida_mbt_OUT)/$(TOP_STAGE)/saida_mbt.gds $(saida_mbt_OUT)/$(TOP_STAGE)/saida_mbt.png
 
 # the README's small picture of the top's last stage: the viewer draws no
