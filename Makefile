@@ -292,8 +292,8 @@ check-scan-shift-ungated: $(KIT)/kit.done
 
 # targets that the sign-off command does not measure
 TARGETS_STAGE ?= eco
-TARGETS_ENV := SLICE_ODB=$(BUILD)/saida_slice/$(TARGETS_STAGE)/saida_slice.odb \
-  TOP_ODB=$(BUILD)/saida_mbt/$(TARGETS_STAGE)/saida_mbt.odb
+TARGETS_ENV = SLICE_ODB=$(BUILD)/saida_slice/$(TARGETS_STAGE)/saida_slice.odb \
+  TOP_ODB=$(BUILD)/saida_mbt/$(TOP_STAGE)/saida_mbt.odb
 .PHONY: check-targets check-targets-bad
 check-targets:
 	@mkdir -p $(BUILD)/checks
