@@ -243,14 +243,16 @@ $(saida_mbt_OUT)/eco/saida_mbt.def $(saida_mbt_OUT)/eco/saida_mbt.spef $(saida_m
 # a second round on the ECO's database, setup repair alone, for what the
 # first round's rerouting took back: top-12's ECO read +25.1 ps on its
 # estimates and -0.7 ps on one endpoint once its 5,527 changed nets were
-# rerouted and extracted
+# rerouted and extracted. Buffer removal is left out: on top-12's ECO
+# database repair_timing crashed in it (segmentation fault in
+# UnbufferMove, estimateSlewsAfterBufferRemoval).
 $(saida_mbt_OUT)/eco2/inputs.sha: FORCE
 	$(call stamp,flow/scripts/eco.tcl flow/scripts/fill.tcl $(TOP_FLOW)/layer_rc.tcl flow/scripts/open.tcl flow/scripts/checks.tcl \
 	  flow/scripts/corners.tcl flow/scripts/reports.tcl flow/scripts/hold.tcl $(saida_mbt_SDC) $(SLICE_LEF) \
-	  $(SLICE_LIB_SS) $(SLICE_LIB_FF),$(saida_mbt_ECO_ENV) setup)
+	  $(SLICE_LIB_SS) $(SLICE_LIB_FF),$(saida_mbt_ECO_ENV) setup -skip_buffer_removal)
 
 $(saida_mbt_OUT)/eco2/saida_mbt.odb: $(saida_mbt_OUT)/eco2/inputs.sha $(saida_mbt_OUT)/eco/saida_mbt.odb
-	env $(saida_mbt_ECO_ENV) CORNERS='slow fast' ECO_FROM=eco ECO_TO=eco2 ECO_REPAIR='setup' \
+	env $(saida_mbt_ECO_ENV) CORNERS='slow fast' ECO_FROM=eco ECO_TO=eco2 ECO_REPAIR='setup' ECO_SETUP_ARGS=-skip_buffer_removal \
 	  $(OPENROAD) $(saida_mbt_OUT)/logs/eco2.log flow/scripts/eco.tcl
 
 $(saida_mbt_OUT)/eco2/saida_mbt.def $(saida_mbt_OUT)/eco2/saida_mbt.spef $(saida_mbt_OUT)/eco2/saida_mbt.v: \

@@ -255,6 +255,15 @@ and macros over the core).
      - 0
      - 0 (sign-off drc)
      - 37,881 cells, 79.1%
+   * - top-12
+     - ``7939b62`` flow from the tree stage on top-11's placement, ECO margin of ``53e2089``
+     - tree stage to ECO, GDS, whole sign-off: SIGNOFF OPEN (slack)
+     - -0.7 (sign-off)
+     - -0.7 (sign-off)
+     - +4.2 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 38,753 cells, 79.1%
 
 Records:
 
@@ -263,7 +272,7 @@ Records:
 * ``top_placement.rst`` (top-1, top-2): the strip floorplan and the merged registers
 * ``slice_backend.rst`` (slice-5 to slice-13): the slice's clock tree,
   routing, ECO, IR drop and whole sign-off runs
-* ``top_backend.rst`` (top-3 to top-11): the top's clock trees, routing,
+* ``top_backend.rst`` (top-3 to top-12): the top's clock trees, routing,
   RTL and scan changes and whole sign-off runs, and the trials on top-9c's
   databases (clock gate copies, repair at global route)
 * ``power.rst`` (top-6, top-7, slice-8): static drop per rail at each level
@@ -288,3 +297,5 @@ Records:
   top-11), 3 hours 57 minutes: step times, both sign-off verdicts, the scan
   shift, flat timing and target checks, and the equivalence check run on
   each of top-11's stage databases
+* ``reports/top-12_signoff.txt``: top-12's whole sign-off run (SIGNOFF OPEN,
+  28 checks passed, slack open at -0.7 ps on one endpoint)

@@ -928,3 +928,45 @@ At global route the worst such path had 722 ps of data path, and the
 receiving clock gate's clock came 188 ps ahead of the launching register's,
 the depth of the gated tree below the gate. The ECO's setup repair read
 +5.2 ps on its estimates, and -17.9 ps once the 4,073 nets were rerouted.
+
+Top-12: the scan reorder fix, hold against derated slice models, ECO margin
+---------------------------------------------------------------------------
+
+Top-12 is top-11's placement carried on from the tree stage with the flow
+of commit ``7939b62`` (the scan reorder that leaves functional loads on their
+flip-flop, and the hold stage's derated slice models) and the ECO's 25 ps
+setup margin of commit ``53e2089``, on slice-13, in a build folder of its
+own. From the flow's reports at SS:
+
+.. code-block:: text
+
+   tree stage: 1 chain end behind a buffer with functional loads, only the pins past it moved
+   hold stage: 2,016 + 7 hold cells (619 on scan inputs, 1,403 functional)
+   global route: setup -74.0 ps before repair, -66.0 ps after, TNS -1,530 ps; no overflow
+   detailed route: 0 violations; extracted setup -43.9 ps (TNS -614 ps), hold +3.3 ps
+   ECO: 306 cells changed, 5,527 nets rewired, 0 violations; repair +25.1 ps on estimates,
+        setup -0.7 ps once rerouted and extracted (one endpoint)
+
+The equivalence and RTL checks passed on top-12's global-route database
+before the detailed route began. The whole sign-off of its ECO database
+(``reports/top-12_signoff.txt``, with ``--record``) ended **SIGNOFF OPEN**:
+28 checks passed, among them equiv, rtl, the gate-level bench, power,
+ir, lvs, drc, clocks, structure, electrical and levels, and slack is open on
+one endpoint:
+
+.. code-block:: text
+
+   setup SS / TT / FF: -0.7 / +132.3 / +191.8 ps (g_band[6] slice_horizon[8] into out_horizon[5])
+   hold SS / TT / FF:  +22.5 / +12.8 / +4.2 ps
+   port register skew 30.0 ps, clock slew 49.5 ps, insertion 583 ps
+   power 240.7 mW at SS (228.4 mW of it the register files)
+   drop VDD 1.53% (9.61 mV at u_slice1's pins), VSS 0.90% (5.64 mV), against 1.8%
+
+The 1,403 functional hold cells of the hold stage (443 in top-11) are the
+price of the derated slice models; global-route setup came out 20 ps worse
+than top-11's, and the ECO's larger margin took it back.
+
+A second ECO round on this database, setup repair alone, is now the stage
+that is signed off (commit ``63d8e31``). Its first try crashed inside
+repair_timing's buffer removal (segmentation fault in ``UnbufferMove``); it
+runs without buffer removal.

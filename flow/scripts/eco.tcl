@@ -157,7 +157,7 @@ if {"design" in $repairs} {
   puts "eco: $split nets over the slew limit split"
 }
 if {"setup" in $repairs} {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 {*}[setting ECO_SETUP_ARGS ""]
 }
 set hold "no hold repair"
 if {"hold" ni $repairs} {

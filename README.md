@@ -12,7 +12,7 @@ and a bump-fed power grid.
 
 ![the top level](runs/saida_mbt_small.png)
 
-The routed top of run top-9c (`make readme-image TOP_STAGE=final`): the
+The routed top of run top-12 after its ECO (`make readme-image TOP_STAGE=eco`): the
 eight slices in a row along the north edge, drawn as blocks, the band of
 merge nodes, timestamp and control stages below them, and the export and
 register block at the east end. `runs/saida_mbt_routed.png` is the same
@@ -32,18 +32,18 @@ flow's own reports.
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | slice: setup and hold, every mode and corner | 909 ps, no negative slack | setup +30.2 ps, hold +1.0 ps (sign-off) | slice-12 | `b37526f` |
-| top: setup and hold, every mode and corner | 909 ps, no negative slack | setup -17.9 ps at SS (29 endpoints), hold +6.5 ps at FF (sign-off; that netlist fails equivalence, see Status) | top-11 | `681a2f5` |
-| top: port register skew, clock slew | 45 ps, 60 ps | 38.9 ps, 58.1 ps at TT (sign-off) | top-11 | `681a2f5` |
+| top: setup and hold, every mode and corner | 909 ps, no negative slack | setup -0.7 ps at SS on one endpoint, hold +4.2 ps at FF (sign-off) | top-12 | `7939b62` flow, ECO margin of `53e2089` |
+| top: port register skew, clock slew | 45 ps, 60 ps | 30.0 ps, 49.5 ps at TT (sign-off) | top-12 | `7939b62`, `53e2089` |
 | samples applied per cycle (engine) | at least 32 | 32 | slice-10 sign-off bench | `6f8366c` |
 | sample to export record, no contention | at most 20 cycles | 16 | slice-10 sign-off bench | `6f8366c` |
 | slice utilization | 52% | 53.7% routed | slice-12 | `b37526f` |
 | channels between slices | at most 10 um | 3.456 um | top-6 to top-9c | `10aaf20` |
 | SLVT share of cells | at most 35% | slice 2.7% after the ECO, top 1.6% after the tree | slice-10, top-9c | `6f8366c`, `b857186` |
-| static IR drop per rail at 1.25 x burst-storm power | 3% (1.8% top, 0.6% slice at 1x) | top 1.91% VDD, 1.26% VSS; slice 0.50%, 0.51%; sum at most 2.41% | top-6, slice-8 | `10aaf20`, `158d0d5` |
+| static IR drop per rail at burst-storm power | 1.8% top, 0.6% slice (3% at 1.25 x, both levels) | top 1.53% VDD, 0.90% VSS; slice 0.47%, 0.34% (sign-off); sum at 1.25 x at most 2.50% | top-12, slice-13 | `7939b62`, `681a2f5` |
 | slice power, SS, burst-storm activity | | 28.6 mW (sign-off) | slice-12 | `b37526f` |
-| top power, SS, burst-storm activity | | 240.6 mW (sign-off, 228.5 mW of it the register files) | top-9c | `b857186` |
+| top power, SS, burst-storm activity | | 240.7 mW (sign-off, 228.4 mW of it the register files) | top-12 | `7939b62`, `53e2089` |
 | slice instances | about 24,000 | 36,745 (35,024 cells, 1,711 taps, 10 macros) | slice-10 | `6f8366c` |
-| top instances | about 12,000 | 37,881 placed cells (sign-off), 1,063 of them hold buffers (flow) | top-11 | `681a2f5` |
+| top instances | about 12,000 | 38,753 placed cells (sign-off), 2,023 hold buffers at the hold stage (flow) | top-12 | `7939b62`, `53e2089` |
 
 The static drop figures are estimates, because the register file has only a
 typical model; the specification's power section states the SRAM power
@@ -53,24 +53,26 @@ plan's size estimates (`runs/slice_size.rst`).
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been cut. The
-slice passes its sign-off; the top does not.
+slice passes its sign-off; the top's sign-off is open on one setup endpoint.
 
 `make signoff` ran from a clean checkout of commit `681a2f5` with an empty
 build folder in 3 hours 57 minutes (`runs/reports/make_signoff_681a2f5.txt`):
-6 of its 9 steps passed, and the top's sign-off, flat timing and targets
-failed.
+6 of its 9 steps passed; the top's sign-off, flat timing and targets failed.
+Top-12 then carried top-11's placement on from the tree stage with the
+fixes of commits `7939b62` and `53e2089`; it is not a run of `make signoff`.
 
 Closed:
 
 * The slice's sign-off passes: slice-13, the slice of that run, ended
   **SIGNOFF PASS**, 29 checks, with slice-12's figures to the last digit
   (`runs/slice_backend.rst`).
+* Top-12's sign-off ended **SIGNOFF OPEN**: 28 checks passed, among them
+  equivalence with synthesis and with the RTL, the gate-level bench, power,
+  IR (1.53% VDD, 0.90% VSS), lvs, drc, clocks (port register skew 30.0 ps,
+  clock slew 49.5 ps), structure, electrical and levels; hold passes at
+  every corner (`runs/reports/top-12_signoff.txt`).
 * The engine's scan shift passes: eight chains through the top and all
-  eight slices, 6,771 to 6,784 flip-flops each, 6,912 shifts (top-11 with
-  slice-13's netlist).
-* At the top, top-11 passed lvs, drc, clocks, structure, electrical,
-  crossings, levels and goals in one sign-off run, and hold at every corner
-  (+6.5 ps). The structure and electrical rows have left `signoff/pending`.
+  eight slices, 6,771 to 6,784 flip-flops each (top-11 with slice-13).
 * The control bus and the timestamp no longer cross the strip in one cycle,
   and every `cfg_clk` signal the bridge reads is first taken into a
   `core_clk` register beside the AXI4-Lite registers (commit `d029d75`,
@@ -82,30 +84,26 @@ Closed:
 
 Open (the sign-off misses are also rows of `signoff/pending`):
 
-* Top-11's layout netlist is not equivalent to its RTL: the tree stage's
-  scan reorder moved a buffer shared by a chain's end and functional logic,
-  so 834 registers of two merge nodes read other flip-flops, and the
-  gate-level bench, power and IR failed with them. Commit `7939b62` fixes
-  the reorder; the slice's tree stage is byte-identical with it, and the
-  top is being rebuilt from its tree stage (top-12). Until then the top has
-  no equivalent routed database.
-* Top setup: -17.9 ps at SS on 29 endpoints (top-11's sign-off), on the
-  merge chain: a node's head and horizon registers into the next node's
-  head registers and clock gate enables through the 48-bit time comparison
-  and one crossing of the band, where the gate's clock arrives about 190 ps
-  ahead of the launching register's.
-* Flat timing of the engine failed on hold, -8.2 ps at FF, on paths from a
-  slice's output registers into the band (the slice's model reads them
-  better than flat timing). The top's hold stage now repairs them against a
-  derated model (commit `7939b62`); no routed top carries that yet.
+* Top setup: -0.7 ps at SS on one endpoint (top-12), on the merge chain: a
+  node's head and horizon registers into the next node's head registers and
+  clock gate enables through the 48-bit time comparison and one crossing of
+  the band, where the gate's clock arrives about 190 ps ahead of the
+  launching register's. A second ECO round, setup repair alone, is now the
+  stage that is signed off; it has not been signed off on any run.
+* Top-11, the top of `make signoff` of `681a2f5`, failed equivalence: the
+  tree stage's scan reorder moved a buffer shared by a chain's end and
+  functional logic (fixed in commit `7939b62`; the slice's tree stage is
+  byte-identical with the fix). No `make signoff` has run with the fix.
+* Flat timing of the engine failed on hold in top-11, -8.2 ps at FF, on
+  paths from a slice's output registers into the band; top-12's hold stage
+  repairs them against derated slice models. Flat timing of top-12 is in
+  `runs/top_backend.rst` where it finished.
 * Slice utilization is 53.7% against the 52% target within 1.5 points, so
   the project's target check fails.
-* The top's insertion delay at SS is about 580 ps at the registers, over the
-  aim of half the period: a slice's pin is about 640 um of wire from the
-  clock pin.
+* The top's insertion delay at SS is 583 ps, over the aim of half the
+  period: a slice's pin is about 640 um of wire from the clock pin.
 * The hand-off views and the point-to-point analysis were built from top-7
-  with slice-8, and the static drop figures come from top-6 and slice-8;
-  the integration notes describe top-9c with slice-10 up to global route.
+  with slice-8; the integration notes give pins and clocks of top-9c.
 
 ## Building
 
