@@ -1,5 +1,5 @@
-Static drop and point-to-point resistance of the grid (top-6, top-7, slice-8)
-=============================================================================
+Static drop and point-to-point resistance of the grid (top-6, top-7, slice-8, top-12, slice-13)
+==============================================================================================
 
 The supply enters from 32 VDD and 31 VSS bumps on M9, runs down the top's M8
 and M7 straps to the slices' M6 pins, and reaches each register file through
@@ -87,19 +87,82 @@ point is at the pins of ``u_slice1``.
 
 .. figure:: saida_mbt_ir.png
 
-   Static drop of top-6 from sign-off's voltage files, VDD above and VSS
-   below. Each slice is drawn in the colour of the drop at its pins. The
+   Static drop of top-12 from sign-off's voltage files (top-6 in earlier
+   commits), VDD above and VSS below. Each slice is drawn in the colour of the drop at its pins. The
    scale at the bottom runs from no drop (dark blue) to the top's limit of
    11.3 mV (red).
 
 .. figure:: saida_slice_ir.png
 
-   Static drop of slice-8 fed at its M6 pins, VDD left and VSS right, on
+   Static drop of slice-13 (slice-8 in earlier commits) fed at its M6 pins, VDD left and VSS right, on
    the scale from no drop to the slice's limit of 3.8 mV. The ten register
    files are drawn in the colour of their own drop.
 
 Both pictures were made by ``make power-ir-maps`` (``scripts/ir_map.py``)
 with ``IR_TOP`` set to top-6's sign-off folder.
+
+Static drop of top-12 and slice-13
+----------------------------------
+
+Sign-off's ir check on top-12 (``reports/top-12_signoff.txt``) and on
+slice-13 (``reports/make_signoff_681a2f5.txt``), at the power of each run's
+own workload (240.7 mW at the top with 8 x 28.55 mW for the slices, 28.55 mW
+in a slice), and the 1.25 times figures multiplied from them as above:
+
+.. code-block:: text
+
+   saida_mbt (top-12)
+   drop/VDD  1.5257 % (at most 1.8), 9.61 mV at u_slice1 (191.808, 86.514)
+   drop/VSS  0.89603 % (at most 1.8), 5.64 mV at u_slice3 (440.64, 86.13)
+   saida_slice (slice-13)
+   drop/VDD  0.47429 % (at most 0.6), 2.99 mV at macro_clock_tap_9 (49.788, 17.01)
+   drop/VSS  0.34079 % (at most 0.6), 2.15 mV at clkbuf_leaf_13_core_clk (49.572, 22.14)
+
+.. list-table:: Static drop at SS (0.63 V), percent of the supply
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Burst storm
+     - 1.25 x burst storm
+     - Limit at 1.25 x
+   * - top (top-12)
+     - VDD
+     - 1.53%
+     - 1.91%
+     - 2.25%
+   * - top (top-12)
+     - VSS
+     - 0.90%
+     - 1.12%
+     - 2.25%
+   * - slice (slice-13)
+     - VDD
+     - 0.47%
+     - 0.59%
+     - 0.75%
+   * - slice (slice-13)
+     - VSS
+     - 0.34%
+     - 0.43%
+     - 0.75%
+   * - both levels
+     - VDD
+     - 2.00%
+     - 2.50%
+     - 3%
+   * - both levels
+     - VSS
+     - 1.24%
+     - 1.55%
+     - 3%
+
+The project's target check reads the same sum: "static drop 1.53% top +
+0.47% slice = 2.00% at burst-storm power, 2.50% at 1.25 times". The drop
+maps ``saida_mbt_ir.png`` and ``saida_slice_ir.png`` are now those of top-12
+and slice-13 (``make power-ir-maps`` with ``IR_TOP`` at top-12's sign-off
+folder and ``P2P_TOP_ODB`` at its routed database); the captions above
+describe the same drawing. The point-to-point analysis below was not rerun.
 
 Point-to-point resistance from the bumps to the register files
 --------------------------------------------------------------
