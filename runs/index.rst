@@ -299,3 +299,5 @@ Records:
   each of top-11's stage databases
 * ``reports/top-12_signoff.txt``: top-12's whole sign-off run (SIGNOFF OPEN,
   28 checks passed, slack open at -0.7 ps on one endpoint)
+* ``reports/top-12_checks.txt``: the project's flat timing, scan shift and
+  target checks on top-12 with slice-13

@@ -970,3 +970,19 @@ A second ECO round on this database, setup repair alone, is now the stage
 that is signed off (commit ``63d8e31``). Its first try crashed inside
 repair_timing's buffer removal (segmentation fault in ``UnbufferMove``); it
 runs without buffer removal.
+
+The project's checks on top-12 with slice-13 (``reports/top-12_checks.txt``):
+the scan shift check passes through the slice's chains and the engine's
+eight chains (6,912 shifts). Flat timing passes in shift mode at SS and TT
+and in functional mode at TT; the slice-to-band hold misses of top-11 are
+gone. It fails on setup at SS by 1.9 ps (a merge node's reset copy into
+``u_slice1``'s ``bank_request[31]``) and on hold at FF by 8.6 ps in both
+modes, on sample inputs into a slice's lane registers (``smp_depth[146]``
+into ``u_slice1/lane_depth[66]``): the input's delay is budgeted against the
+top's clock latency (350.2 ps at FF), and the slice's register takes its
+clock 55 ps later. The model-based sign-off reads those paths as met. The
+targets check fails on the slice's utilization alone (53.7%); the static
+drop of both levels sums to 2.00% at burst-storm power and 2.50% at 1.25
+times. The second ECO round was stopped by the end of the session while
+its setup repair ran (about 25 minutes in, 77 endpoints under its 25 ps
+margin); it has no result.

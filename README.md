@@ -72,7 +72,8 @@ Closed:
   clock slew 49.5 ps), structure, electrical and levels; hold passes at
   every corner (`runs/reports/top-12_signoff.txt`).
 * The engine's scan shift passes: eight chains through the top and all
-  eight slices, 6,771 to 6,784 flip-flops each (top-11 with slice-13).
+  eight slices, 6,771 to 6,784 flip-flops each (top-11 and top-12 with
+  slice-13).
 * The control bus and the timestamp no longer cross the strip in one cycle,
   and every `cfg_clk` signal the bridge reads is first taken into a
   `core_clk` register beside the AXI4-Lite registers (commit `d029d75`,
@@ -89,15 +90,17 @@ Open (the sign-off misses are also rows of `signoff/pending`):
   clock gate enables through the 48-bit time comparison and one crossing of
   the band, where the gate's clock arrives about 190 ps ahead of the
   launching register's. A second ECO round, setup repair alone, is now the
-  stage that is signed off; it has not been signed off on any run.
+  stage that is signed off; its only run was stopped by the end of the
+  session during its repair, so it has no result and no sign-off.
 * Top-11, the top of `make signoff` of `681a2f5`, failed equivalence: the
   tree stage's scan reorder moved a buffer shared by a chain's end and
   functional logic (fixed in commit `7939b62`; the slice's tree stage is
   byte-identical with the fix). No `make signoff` has run with the fix.
-* Flat timing of the engine failed on hold in top-11, -8.2 ps at FF, on
-  paths from a slice's output registers into the band; top-12's hold stage
-  repairs them against derated slice models. Flat timing of top-12 is in
-  `runs/top_backend.rst` where it finished.
+* Flat timing of the engine (top-12 with slice-13) fails: setup -1.9 ps at
+  SS, and hold -8.6 ps at FF on sample inputs into a slice's lane registers,
+  whose input delay is budgeted against the top's clock latency while the
+  slice's registers take the clock 55 ps later. The slice-to-band hold
+  misses of top-11 (-8.2 ps) are gone (`runs/reports/top-12_checks.txt`).
 * Slice utilization is 53.7% against the 52% target within 1.5 points, so
   the project's target check fails.
 * The top's insertion delay at SS is 583 ps, over the aim of half the
