@@ -614,7 +614,15 @@ burst-storm power.
    * - gate-level bench, power, IR
      - fail and cannot run: the workload fails on that netlist
 
-Top-11 is therefore no hand-off candidate. Its setup misses lie on the
+Top-11 is therefore no hand-off candidate. Top-12, the same placement
+carried on from the tree stage with the reorder fixed, ended **SIGNOFF
+OPEN**: every check passes but setup, -0.7 ps at SS on one endpoint; hold
++22.5 / +12.8 / +4.2 ps at SS / TT / FF, port register skew 30.0 ps, clock
+slew 49.5 ps, 240.7 mW, drop 1.53% on VDD and 0.90% on VSS
+(``runs/reports/top-12_signoff.txt``). Flat timing of top-12 with slice-13
+fails by 1.9 ps of setup at SS and 8.6 ps of hold at FF on sample inputs
+into the slices (``runs/reports/top-12_checks.txt``). The hand-off views
+have not been built from top-12. Its setup misses lie on the
 merge chain, from a node's head and horizon registers into the next node's
 head registers and clock gate enables. The scan shift check passes through
 all eight chains of the engine, 6,771 to 6,784 flip-flops each. The

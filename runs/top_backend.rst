@@ -983,6 +983,6 @@ top's clock latency (350.2 ps at FF), and the slice's register takes its
 clock 55 ps later. The model-based sign-off reads those paths as met. The
 targets check fails on the slice's utilization alone (53.7%); the static
 drop of both levels sums to 2.00% at burst-storm power and 2.50% at 1.25
-times. The second ECO round was stopped by the end of the session while
+times. The second ECO round was stopped near the end of the session while
 its setup repair ran (about 25 minutes in, 77 endpoints under its 25 ps
-margin); it has no result.
+margin), since its route and sign-off could not end in time; it has no result.

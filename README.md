@@ -90,7 +90,7 @@ Open (the sign-off misses are also rows of `signoff/pending`):
   clock gate enables through the 48-bit time comparison and one crossing of
   the band, where the gate's clock arrives about 190 ps ahead of the
   launching register's. A second ECO round, setup repair alone, is now the
-  stage that is signed off; its only run was stopped by the end of the
+  stage that is signed off; its only run was stopped near the end of the
   session during its repair, so it has no result and no sign-off.
 * Top-11, the top of `make signoff` of `681a2f5`, failed equivalence: the
   tree stage's scan reorder moved a buffer shared by a chain's end and
