@@ -245,7 +245,9 @@ $(saida_mbt_OUT)/eco/saida_mbt.def $(saida_mbt_OUT)/eco/saida_mbt.spef $(saida_m
 # estimates and -0.7 ps on one endpoint once its 5,527 changed nets were
 # rerouted and extracted. Buffer removal is left out: on top-12's ECO
 # database repair_timing crashed in it (segmentation fault in
-# UnbufferMove, estimateSlewsAfterBufferRemoval).
+# UnbufferMove, estimateSlewsAfterBufferRemoval). Without it, repair stopped
+# on RSZ-0074 (a net's global route tree reached one of its two pins), so
+# this round is no default stage (make top-eco2, TOP_STAGE=eco2).
 $(saida_mbt_OUT)/eco2/inputs.sha: FORCE
 	$(call stamp,flow/scripts/eco.tcl flow/scripts/fill.tcl $(TOP_FLOW)/layer_rc.tcl flow/scripts/open.tcl flow/scripts/checks.tcl \
 	  flow/scripts/corners.tcl flow/scripts/reports.tcl flow/scripts/hold.tcl $(saida_mbt_SDC) $(SLICE_LEF) \
@@ -287,8 +289,9 @@ top-groute: $(saida_mbt_OUT)/route/saida_mbt_grt.odb
 top-route: $(saida_mbt_OUT)/final/saida_mbt.odb
 top-eco: $(saida_mbt_OUT)/eco/saida_mbt.odb
 top-eco2: $(saida_mbt_OUT)/eco2/saida_mbt.odb
-# the stage that is streamed out: the second ECO round's by default
-TOP_STAGE ?= eco2
+# the stage that is streamed out: the ECO's by default (eco2, the second
+# round, stopped in repair_timing on top-12: see its rule)
+TOP_STAGE ?= eco
 top-gds: $(saida_mbt_OUT)/$(TOP_STAGE)/saida_mbt.gds $(saida_mbt_OUT)/$(TOP_STAGE)/saida_mbt.png
 
 # the README's small picture of the top's last stage: the viewer draws no

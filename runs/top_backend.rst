@@ -966,10 +966,10 @@ The 1,403 functional hold cells of the hold stage (443 in top-11) are the
 price of the derated slice models; global-route setup came out 20 ps worse
 than top-11's, and the ECO's larger margin took it back.
 
-A second ECO round on this database, setup repair alone, is now the stage
-that is signed off (commit ``63d8e31``). Its first try crashed inside
-repair_timing's buffer removal (segmentation fault in ``UnbufferMove``); it
-runs without buffer removal.
+A second ECO round on this database, setup repair alone, was added as a
+stage (commit ``63d8e31``, ``make top-eco2``) and briefly made the default;
+both its runs stopped in repair_timing (below), so the ECO's database stays
+the one that is streamed out and signed off.
 
 The project's checks on top-12 with slice-13 (``reports/top-12_checks.txt``):
 the scan shift check passes through the slice's chains and the engine's
@@ -983,6 +983,8 @@ top's clock latency (350.2 ps at FF), and the slice's register takes its
 clock 55 ps later. The model-based sign-off reads those paths as met. The
 targets check fails on the slice's utilization alone (53.7%); the static
 drop of both levels sums to 2.00% at burst-storm power and 2.50% at 1.25
-times. The second ECO round was stopped near the end of the session while
-its setup repair ran (about 25 minutes in, 77 endpoints under its 25 ps
-margin), since its route and sign-off could not end in time; it has no result.
+times. The second ECO round has no result: its first run crashed in
+repair_timing's buffer removal (segmentation fault in ``UnbufferMove``), and
+its second, without buffer removal, stopped in setup repair with RSZ-0074
+(the global route tree of net ``_17382_`` from ``_33791_/Y`` reached one of
+its two pins), with 77 endpoints under its 25 ps margin.

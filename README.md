@@ -89,9 +89,10 @@ Open (the sign-off misses are also rows of `signoff/pending`):
   node's head and horizon registers into the next node's head registers and
   clock gate enables through the 48-bit time comparison and one crossing of
   the band, where the gate's clock arrives about 190 ps ahead of the
-  launching register's. A second ECO round, setup repair alone, is now the
-  stage that is signed off; its only run was stopped near the end of the
-  session during its repair, so it has no result and no sign-off.
+  launching register's. A second ECO round, setup repair alone
+  (`make top-eco2`), stopped in repair_timing on top-12 (a crash in buffer
+  removal, then RSZ-0074 on a net whose global route tree missed a pin); it
+  has no result, and the first ECO's database stays the signed-off stage.
 * Top-11, the top of `make signoff` of `681a2f5`, failed equivalence: the
   tree stage's scan reorder moved a buffer shared by a chain's end and
   functional logic (fixed in commit `7939b62`; the slice's tree stage is
