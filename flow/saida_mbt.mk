@@ -139,10 +139,11 @@ saida_mbt_HOLD_MARGIN := 8
 saida_mbt_HOLD_CELLS := HB*xp67_ASAP7_75t_L
 saida_mbt_SETUP_ITERATIONS := 1500
 saida_mbt_HOLD_BUFFER_PERCENT := 5
-# The hold stage repairs paths out of the slices against their models'
-# delays derated by this factor on top of the SDC's early derate: flat
-# timing of top-11 read those paths up to 16 ps worse than the models did
-# (flow/top/hold.tcl gives the path).
+# The hold stage and the ECO repair paths out of the slices against their
+# models' delays derated by this factor on top of the SDC's early derate:
+# flat timing of top-11 read those paths up to 16 ps worse than the models
+# did (flow/top/hold.tcl gives the path), and of top-14, whose ECO lacked
+# the derate, 5.2 ps short of hold at FF (flow/scripts/eco.tcl).
 saida_mbt_SLICE_HOLD_DERATE := 0.88
 saida_mbt_SDC_EARLY_DERATE := 0.95
 # Paths into the slices are repaired, in the hold stage and the ECO,
@@ -243,7 +244,8 @@ $(saida_mbt_OUT)/final/saida_mbt.def $(saida_mbt_OUT)/final/saida_mbt.spef $(sai
 saida_mbt_ECO_SETUP_MARGIN := 50
 saida_mbt_ECO_ENV := $(saida_mbt_BACKEND_ENV) MODIFY_LOOP= ECO_RC_TCL=$(TOP_FLOW)/layer_rc.tcl ECO_HALO=0.5 \
   SETUP_MARGIN=$(saida_mbt_ECO_SETUP_MARGIN) SLICE_PIN_HOLD_UNCERTAINTY=$(saida_mbt_SLICE_PIN_HOLD_UNCERTAINTY) \
-  SLICE_SETUP_CHECK_DERATE=$(saida_mbt_SLICE_SETUP_CHECK_DERATE)
+  SLICE_SETUP_CHECK_DERATE=$(saida_mbt_SLICE_SETUP_CHECK_DERATE) SLICE_HOLD_DERATE=$(saida_mbt_SLICE_HOLD_DERATE) \
+  SDC_EARLY_DERATE=$(saida_mbt_SDC_EARLY_DERATE)
 $(saida_mbt_OUT)/eco/inputs.sha: FORCE
 	$(call stamp,flow/scripts/eco.tcl flow/scripts/slice_scope.tcl flow/scripts/fill.tcl $(TOP_FLOW)/layer_rc.tcl flow/scripts/open.tcl flow/scripts/checks.tcl \
 	  flow/scripts/corners.tcl flow/scripts/reports.tcl flow/scripts/hold.tcl $(saida_mbt_SDC) $(SLICE_LEF) \

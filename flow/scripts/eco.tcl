@@ -28,6 +28,19 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)
 # the top's repairs of paths into its slices (slice_scope.tcl gives the reason)
 scope_slice_checks
+# and of paths out of them, against the models' delays at SLICE_HOLD_DERATE
+# times the SDC's early derate, as in the top's hold stage (flow/top/hold.tcl
+# gives the reason): top-14's ECO repaired hold without it, and flat timing
+# then read u_slice6/rec_data[15] into g_band[6]'s merge node at -5.2 ps at
+# FF where sign-off on the models passed
+if {[setting SLICE_HOLD_DERATE ""] ne ""} {
+  set slice_cells [get_lib_cells -quiet */saida_slice]
+  if {![llength $slice_cells]} {
+    error "eco: no saida_slice model to derate"
+  }
+  set_timing_derate -early -cell_delay [expr {$::env(SDC_EARLY_DERATE) * $::env(SLICE_HOLD_DERATE)}] $slice_cells
+  puts "eco: early delays of [llength $slice_cells] slice models derated by $::env(SLICE_HOLD_DERATE)"
+}
 
 # A net that bears an instance's name reads in SPEF as that instance's pin
 # (STA-1652), and loses its parasitics: the slice's clock tree stage named
