@@ -177,7 +177,7 @@ in the specification (Clock distribution). The slices and ``cfg_clk`` are
 balanced against the top's registers at SS, and two buffers ahead of every
 tap bring the top's registers level with the slices'.
 
-.. list-table:: Clock insertion delay from the ``core_clk`` pin at SS (top-13, whose tree, hold stage and routes top-14 carries on)
+.. list-table:: Clock insertion delay from the ``core_clk`` pin at SS (top-13, whose tree, hold stage and routes top-14 and top-16 carry on)
    :header-rows: 1
 
    * - Stage
@@ -203,7 +203,7 @@ extraction. They were taken at SS with the functional constraints, so they
 include the driving cell on the clock port. The flow takes a slice's
 registers to see the arrival at the slice's pin plus the slice's own
 insertion delay, the maximum rise clock tree path of the slice's SS Liberty
-model (224.6 ps). The slice's Liberty models (slice-14, equal to slice-13's)
+model (224.6 ps). The slice's Liberty models (slice-15, equal to slice-13's and slice-14's)
 give its clock tree path as 140.5 to 234.3 ps at SS, 106.5 to 177.7 ps at TT
 and 88.1 to 147.2 ps at FF (minimum to maximum, rise and fall).
 
@@ -589,51 +589,51 @@ netlist with slice-13's: 6,771 to 6,784 flip-flops a chain, 6,912 shifts
 Sign-off and what is not signed off
 -----------------------------------
 
-Both levels are signed off by the ``signoff`` command, but not from one
-``make signoff`` that began with an empty build folder at the release
-commit (the README, Release 1.0, gives each run).
+Both levels are signed off by the ``signoff`` command in one ``make
+signoff`` from a clean checkout of commit ``8c84427`` with an empty build
+folder, the release (the README, Release 1.0).
 
-The slice (slice-14, from ``make signoff`` of commit ``eb8e1c1`` with an
-empty build folder, byte-identical to slice-13) passes its sign-off in
-``make signoff`` of ``96c21d3``, **SIGNOFF PASS**, 29 checks: setup +30.2 ps,
-hold +1.0 ps, drop 0.47% on VDD and 0.34% on VSS at burst-storm power.
+The slice (slice-15, byte-identical to slice-13 and slice-14) passes its
+sign-off, **SIGNOFF PASS**, 29 checks: setup +30.2 ps, hold +1.0 ps, drop
+0.47% on VDD at burst-storm power.
 
-.. list-table:: The top, top-14 (sign-off at commit ``c6b161c``, SIGNOFF PASS, 30 checks)
+.. list-table:: The top, top-16 (SIGNOFF PASS, 30 checks)
    :header-rows: 1
 
    * - Item
      - Figure
    * - setup, SS / TT / FF
-     - +0.5 / +157.6 / +212.6 ps
+     - +6.2 / +156.6 / +211.2 ps
    * - hold, SS / TT / FF
-     - +21.4 / +12.9 / +6.3 ps, both modes
+     - +21.2 / +12.7 / +7.1 ps, both modes
    * - port register skew against 45 ps, SS
-     - 31.6 ps (``core_clk``), 16.9 ps (``cfg_clk``)
+     - 31.2 ps (``core_clk``), 16.4 ps (``cfg_clk``)
    * - clock slew against 60 ps, TT
-     - 48.7 ps
+     - 49.0 ps
    * - power at SS, burst-storm workload
-     - 240.8 mW, 228.4 mW of it the register files
+     - 240.8 mW, most of it the register files
    * - static drop against 1.8%
      - 1.53% on VDD, 0.90% on VSS
    * - equivalence, RTL, gate-level bench, structure, electrical,
        crossings, clocks, lvs, drc, levels, lock
      - pass
 
-The mean clock arrival at the registers, which the timing views carry and
-the port budgets count from, is 571.8 / 449.2 / 378.5 ps for ``core_clk``
-and 579.2 / 452.4 / 379.9 ps for ``cfg_clk`` at SS / TT / FF (top-14's
-sign-off). The top's Liberty models give the clock to ``m_axis_tvalid`` as
-832.4 / 633.1 / 518.6 ps (``make handoff`` at ``96c21d3``).
+The mean clock arrival at the port registers, which the timing views carry
+and the port budgets count from, is 571.6 / 449.0 / 378.3 ps for
+``core_clk`` and 579.1 / 452.4 / 379.9 ps for ``cfg_clk`` at SS / TT / FF
+(top-16's sign-off). On top-14, whose tree top-16 shares, the top's Liberty
+models gave the clock to ``m_axis_tvalid`` as 832.4 / 633.1 / 518.6 ps
+(``make handoff`` at ``96c21d3``); ``make handoff`` built and checked the
+views of top-16 as well, and that arc was not read from them.
 
-Not signed off, or failing the project's own checks:
+Flat timing of both levels (top-16 with slice-15) passes in both modes at
+every corner, worst hold +2.7 ps at FF.
 
-* Flat timing of both levels (top-14 with slice-14) fails at FF on hold by
-  5.2 ps, from ``u_slice6/rec_data[15]`` into ``g_band[6]``'s merge node;
-  the sign-off on the slice's model reads that path as met. It passes in
-  both modes at SS and TT.
+Not met, or failing the project's own checks:
+
 * The slice's utilization is 53.7% against the 52% target within 1.5
   points.
-* The top's setup margin at SS is 0.5 ps.
+* The top's setup margin at SS is 6.2 ps.
 
 Capture with ``test_mode`` high and ``scan_en`` low has no constraints and
 is not timed, and no fault coverage was measured. Antennas are not checked,

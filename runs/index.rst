@@ -309,6 +309,33 @@ and macros over the core).
      - 0
      - 0 (sign-off drc)
      - 38,826 cells, 79.2%
+   * - top-15
+     - ``8c84427``, the ECO on top-14's build folder (stages through detailed route top-13's)
+     - ECO with the slice-output hold derate, GDS, whole sign-off: SIGNOFF PASS, 30 checks; flat timing passes
+     - +6.2 (sign-off)
+     - 0 (sign-off)
+     - +7.1 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 39,254 cells
+   * - slice-15
+     - ``8c84427``, ``make signoff`` from an empty build folder
+     - synthesis to ECO, GDS, views, whole sign-off: SIGNOFF PASS, 29 checks (byte-identical to slice-14)
+     - +30.2 (sign-off)
+     - 0
+     - +1.0 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 53.7%
+   * - top-16
+     - ``8c84427``, ``make signoff`` from an empty build folder
+     - synthesis to ECO, GDS, whole sign-off: SIGNOFF PASS, 30 checks (byte-identical to top-15); release 1.0
+     - +6.2 (sign-off)
+     - 0 (sign-off)
+     - +7.1 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 39,254 cells
 
 Records:
 
@@ -317,7 +344,7 @@ Records:
 * ``top_placement.rst`` (top-1, top-2): the strip floorplan and the merged registers
 * ``slice_backend.rst`` (slice-5 to slice-13): the slice's clock tree,
   routing, ECO, IR drop and whole sign-off runs
-* ``top_backend.rst`` (top-3 to top-14): the top's clock trees, routing,
+* ``top_backend.rst`` (top-3 to top-16): the top's clock trees, routing,
   RTL and scan changes and whole sign-off runs, and the trials on top-9c's
   databases (clock gate copies, repair at global route)
 * ``power.rst`` (top-6, top-7, slice-8): static drop per rail at each level
@@ -353,3 +380,9 @@ Records:
 * ``reports/top-14_signoff.txt``: top-14's whole sign-off at ``c6b161c``
 * ``reports/top-14_p2p_resistance.txt``: point-to-point resistance on
   top-14's routed grid
+* ``reports/top-15_checks.txt``: top-15's ECO, its whole sign-off at
+  ``8c84427`` and flat timing on it
+* ``reports/make_signoff_8c84427.txt``: ``make signoff`` from a clean
+  checkout of commit ``8c84427`` with an empty build folder (slice-15,
+  top-16), 4 hours 1 minute: step and tool times, both sign-off verdicts,
+  scan shift, flat timing and targets

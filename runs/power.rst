@@ -389,3 +389,16 @@ burst-storm power with 1.8 mW a register file; the specification's power
 section gives them at 1.25 times and summed. The drop maps
 ``saida_mbt_ir.png`` and ``saida_slice_ir.png`` are now drawn from these
 runs (``make power-ir-maps`` on that build folder).
+
+Static drop of top-16 and slice-15
+----------------------------------
+
+The sign-offs of ``make signoff`` of commit ``8c84427`` from an empty build
+folder (``reports/make_signoff_8c84427.txt``) read the same figures as
+top-14's and slice-14's: 9.61 mV (1.53%) on VDD at ``u_slice1`` and 5.65 mV
+(0.90%) on VSS at ``u_slice3`` for the top, 0.47% on VDD for the slice; the
+targets check summed 2.00%, and 2.50% at 1.25 times. The drop maps are
+drawn from that run (``make power-ir-maps`` in its build folder), and
+``make power-p2p`` there gave the table of
+``reports/top-14_p2p_resistance.txt`` unchanged. The specification's drop
+table still names top-14 and slice-14, whose figures these equal.

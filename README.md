@@ -12,7 +12,7 @@ and a bump-fed power grid.
 
 ![the top level](runs/saida_mbt_small.png)
 
-The routed top of run top-14 after its ECO (`make readme-image`): the
+The routed top of run top-16 after its ECO (`make readme-image`): the
 eight slices in a row along the north edge, drawn as blocks, the band of
 merge nodes, timestamp and control stages below them, and the export and
 register block at the east end. `runs/saida_mbt_routed.png` is the same
@@ -27,26 +27,28 @@ what chip integration needs is in `doc/integration.rst`.
 Each figure names the run in `runs/` that produced it and the commit that the
 run was built from. Sign-off figures come from the `signoff` command at SS
 (0.63 V, 100 C) with 5% derates and extracted parasitics; "flow" marks the
-flow's own reports. Slice-14 is the slice of `make signoff` of commit
-`eb8e1c1` from an empty build folder, byte-identical to slice-13; top-14 is
-the top of `make signoff` of commit `96c21d3`, which carried on that build
-folder (section Release 1.0).
+flow's own reports. Slice-15 and top-16 are the levels of one `make signoff`
+from a clean checkout of commit `8c84427` with an empty build folder
+(`runs/reports/make_signoff_8c84427.txt`). Slice-15 is byte-identical to
+slice-13 and slice-14, and top-16 to top-15 (the same ECO run on top-14's
+build folder).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| slice: setup and hold, every mode and corner | 909 ps, no negative slack | setup +30.2 ps, hold +1.0 ps (sign-off) | slice-14 | `eb8e1c1`, signed off at `96c21d3` |
-| top: setup and hold, every mode and corner | 909 ps, no negative slack | setup +0.5 ps at SS, hold +6.3 ps at FF (sign-off) | top-14 | `96c21d3`, signed off at `c6b161c` |
-| top: port register skew, clock slew | 45 ps, 60 ps | 31.6 ps at SS, 48.7 ps at TT (sign-off) | top-14 | `96c21d3` |
-| samples applied per cycle (engine) | at least 32 | 32 (sign-off bench) | top-14, slice-14 | `96c21d3` |
-| sample to export record, no contention | at most 20 cycles | 16 (sign-off bench) | top-14, slice-14 | `96c21d3` |
-| slice utilization | 52% | 53.7% routed | slice-14 | `eb8e1c1` |
-| channels between slices | at most 10 um | 3.456 um | top-6 to top-14 | `10aaf20` |
-| SLVT share of cells | at most 35% | slice 2.7% after the ECO, top 1.6% after the tree | slice-10, top-9c | `6f8366c`, `b857186` |
-| static IR drop per rail at burst-storm power | 1.8% top, 0.6% slice (3% at 1.25 x, both levels) | top 1.53% VDD, 0.90% VSS; slice 0.47%, 0.34% (sign-off) | top-14, slice-14 | `96c21d3` |
-| slice power, SS, burst-storm activity | | 28.6 mW (sign-off) | slice-14 | `96c21d3` |
-| top power, SS, burst-storm activity | | 240.8 mW (sign-off, 228.4 mW of it the register files) | top-14 | `96c21d3` |
-| slice instances | about 24,000 | 35,004 placed cells (sign-off), 10 macros | slice-14 | `96c21d3` |
-| top instances | about 12,000 | 38,826 placed cells (sign-off), 2,047 hold cells at the hold stage and 135 in the ECO (flow) | top-14 | `96c21d3` |
+| slice: setup and hold, every mode and corner | 909 ps, no negative slack | setup +30.2 ps, hold +1.0 ps (sign-off) | slice-15 | `8c84427` |
+| top: setup and hold, every mode and corner | 909 ps, no negative slack | setup +6.2 ps at SS, hold +7.1 ps at FF (sign-off) | top-16 | `8c84427` |
+| top: port register skew, clock slew | 45 ps, 60 ps | 31.2 ps at SS, 49.0 ps (sign-off) | top-16 | `8c84427` |
+| engine, flat timing of both netlists | no negative slack | worst hold +2.7 ps at FF, worst setup +6.2 ps at SS (project's check) | top-16, slice-15 | `8c84427` |
+| samples applied per cycle (engine) | at least 32 | 32 (sign-off bench) | top-16, slice-15 | `8c84427` |
+| sample to export record, no contention | at most 20 cycles | 16 (sign-off bench) | top-16, slice-15 | `8c84427` |
+| slice utilization | 52% | 53.7% routed | slice-15 | `8c84427` |
+| channels between slices | at most 10 um | 3.46 um | top-16 | `8c84427` |
+| SLVT share of cells | at most 35% | 2.9% of both levels' cells (project's check) | top-16, slice-15 | `8c84427` |
+| static IR drop per rail at burst-storm power | 1.8% top, 0.6% slice (3% at 1.25 x, both levels) | top 1.53%, slice 0.47%; sum 2.00%, 2.50% at 1.25 x (sign-off) | top-16, slice-15 | `8c84427` |
+| slice power, SS, burst-storm activity | | 28.6 mW (sign-off) | slice-15 | `8c84427` |
+| top power, SS, burst-storm activity | | 240.8 mW (sign-off, most of it the register files) | top-16 | `8c84427` |
+| slice instances | about 24,000 | 35,004 cells (targets check), 10 macros | slice-15 | `8c84427` |
+| top instances | about 12,000 | 39,254 cells (targets check), 2,047 hold cells at the hold stage and 563 in the ECO (flow) | top-16 | `8c84427` |
 
 The static drop figures are estimates, because the register file has only a
 typical model; the specification's power section states the SRAM power
@@ -55,26 +57,25 @@ plan's size estimates (`runs/slice_size.rst`).
 
 ## Status
 
-Both levels end **SIGNOFF PASS** on the databases of top-14 and slice-14,
-but not from one `make signoff` that began with an empty build folder at
-the release commit; section Release 1.0 gives each run. Of the project's
-own checks, the reset simulation and scan shift pass, and flat timing (hold
--5.2 ps at FF) and the slice utilization target fail.
+One `make signoff` from a clean checkout of commit `8c84427` with an empty
+build folder ran in 4 hours 1 minute and gave **SIGNOFF PASS** at both
+levels: the slice with 29 checks, the top with 30, lock included. Of the
+project's own checks in the same run, the reset four-state simulation, the
+scan shift (8 chains) and flat timing in both modes at every corner pass;
+the targets check fails on the slice's utilization alone
+(`runs/reports/make_signoff_8c84427.txt`).
 
 Closed:
 
-* The slice's sign-off passes: **SIGNOFF PASS**, 29 checks, lock included,
-  in `make signoff` of `96c21d3` (`runs/reports/make_signoff_96c21d3.txt`).
-* The top's sign-off passes: **SIGNOFF PASS**, 30 checks, at commit
-  `c6b161c` on top-14's database (`runs/reports/top-14_signoff.txt`): setup
-  +0.5 / +157.6 / +212.6 ps and hold +21.4 / +12.9 / +6.3 ps at SS / TT /
-  FF, equivalence with synthesis and with the RTL, the gate-level bench,
-  power, IR, lvs, drc, clocks, structure, electrical and levels. The same
-  database's sign-off in `make signoff` of `96c21d3` failed only because
-  `signoff/pending` still held the top's slack row, with nothing failing
-  under it; commit `c6b161c` removes the row and nothing else.
-* The engine's scan shift passes: eight chains through the top and all
-  eight slices (top-14 with slice-14).
+* Slice sign-off: setup +30.2 ps at SS, hold +1.0 ps at FF (slice-15).
+* Top sign-off: setup +6.2 / +156.6 / +211.2 ps and hold +21.2 / +12.7 /
+  +7.1 ps at SS / TT / FF (top-16 and top-15, `runs/reports/top-15_checks.txt`),
+  equivalence with synthesis and with the RTL, the gate-level bench, power,
+  IR, lvs, drc, clocks, structure, electrical and levels.
+* Flat timing of the engine: the ECO's hold repair now derates the slice
+  models' early delays as the hold stage does (commit `8c84427`); the
+  slice-to-band hold miss of top-14 (-5.2 ps at FF) is gone, worst hold
+  +2.7 ps at FF.
 * The control bus and the timestamp no longer cross the strip in one cycle,
   and every `cfg_clk` signal the bridge reads is first taken into a
   `core_clk` register beside the AXI4-Lite registers (commit `d029d75`,
@@ -83,62 +84,44 @@ Closed:
   cycle, and no mutant survives at either level.
 * The top's clock is a designed spine whose horizontal runs all lie on M6,
   each slice pin on a buffer of its own (`runs/top_backend.rst`).
-* Hand-off views: `make handoff` built and checked every view from top-14
-  and slice-14 (commit `96c21d3`); point-to-point resistance was rerun on
-  top-14's routed grid (`runs/reports/top-14_p2p_resistance.txt`).
+* Hand-off views: `make handoff` built and checked every view from top-16
+  and slice-15 in the build folder of that run; `make power-p2p` on it gave
+  the same table as on top-14 (`runs/reports/top-14_p2p_resistance.txt`),
+  the grids being unchanged.
 
 Open:
 
 * Slice utilization is 53.7% against the 52% target within 1.5 points, so
-  the project's target check fails.
-* The top's setup margin at SS is 0.5 ps. The ECO repairs to a 50 ps margin
+  the project's target check fails: placement ends at 51.4%, and about 1.5
+  points are the hold buffers that the register files' 50 ps hold time
+  takes (`runs/slice_backend.rst`).
+* The top's setup margin at SS is 6.2 ps. The ECO repairs to a 50 ps margin
   because the nets it changes are timed on estimates, which read the band's
   worst paths about 40 ps better than their extracted wires (top-12b).
 * The top's insertion delay at SS is 572 ps, over the aim of half the
   period: a slice's pin is about 640 um of wire from the clock pin.
-* No single `make signoff` from an empty build folder has run at the release
-  commit: the last one that began empty (commit `eb8e1c1`) was stopped in
-  its top's second ECO round, and `96c21d3`'s reused its build folder up to
-  the top's detailed route.
-
-* Flat timing of the engine (top-14 with slice-14) fails at FF on hold by
-  5.2 ps, from `u_slice6/rec_data[15]` into a merge node's `b_record[15]`:
-  the ECO's hold repair does not derate the slice models' clock to output as
-  the hold stage does. It passes in both modes at SS and TT.
+* `runs/signoff.csv` holds top-12's and slice-13's figures; the record
+  check passed the release's figures against it within 2%, and they were
+  not recorded again.
 
 ## Release 1.0
 
-Release 1.0 is commit `c6b161c` with the databases of top-14 and slice-14.
-It rests on these runs, each from a clean checkout:
-
-1. `make signoff` of `eb8e1c1` with an empty build folder: slice-14
-   (**SIGNOFF PASS**, 28 checks; lock run alone, passed) and the top through
-   its ECO (top-13), stopped in the top's second ECO round
-   (`runs/top_backend.rst`, Top-13).
-2. `make signoff` of `96c21d3` on that build folder: the content stamps kept
-   the slice and the top through its detailed route, whose inputs did not
-   change; the top's ECO at a 50 ps margin, its GDS, both sign-offs, the reset
-   simulation, scan shift, flat timing and targets ran anew
-   (`runs/reports/make_signoff_96c21d3.txt`). Slice: **SIGNOFF PASS**, 29
-   checks. Top: 29 checks passed and slack failed on the stale pending row
-   alone.
-3. `signoff run signoff/saida_mbt.toml` at `c6b161c`, which removes that row
-   and nothing else, on top-14's database: **SIGNOFF PASS**, 30 checks
-   (`runs/reports/top-14_signoff.txt`).
-4. `make handoff` and `make power-p2p` at `96c21d3` on top-14 and slice-14:
-   every view built, its checks passed.
+Release 1.0 is commit `8c84427` with the databases of top-16 and slice-15,
+all from one `make signoff` of a clean checkout with an empty build folder
+(`runs/reports/make_signoff_8c84427.txt`). Commits after it change records
+and documents only; no flow, constraint, RTL or configuration file.
 
 | Level | Verdict | Setup / hold (sign-off) | Run |
 |---|---|---|---|
-| `saida_slice` | SIGNOFF PASS | +30.2 ps at SS / +1.0 ps at FF | slice-14 |
-| `saida_mbt` | SIGNOFF PASS | +0.5 ps at SS / +6.3 ps at FF | top-14 |
+| `saida_slice` | SIGNOFF PASS, 29 checks | +30.2 ps at SS / +1.0 ps at FF | slice-15 |
+| `saida_mbt` | SIGNOFF PASS, 30 checks | +6.2 ps at SS / +7.1 ps at FF | top-16 |
 
-Every figure of the table under Targets and results that names top-14 or
-slice-14 belongs to the release. Open items, each with its figure and
-cause, are those under Status: slice utilization 53.7% (target 52% within
-1.5), flat timing hold -5.2 ps at FF on a slice-to-band path, the top's
-insertion delay of 572 ps at SS against an aim of half the period, and no
-single `make signoff` from an empty build folder at the release commit.
+Every figure of the table under Targets and results belongs to the release.
+The project's checks of the same run: reset simulation, scan shift and flat
+timing pass; the targets check fails on slice utilization (53.7%, target
+52% within 1.5, cause above). The other open items, with their figures and
+causes, are those under Status: the top's 6.2 ps setup margin, its 572 ps
+insertion delay and the unrecorded `runs/signoff.csv`.
 
 ## Building
 
