@@ -304,6 +304,21 @@ check-targets-bad:
 	$(TARGETS_ENV) SLICE_REPORT=tests/cases/saida_slice_ir_report.json TOP_REPORT=tests/cases/saida_mbt_ir_report.json \
 	  $(OPENROAD) $(BUILD)/checks/targets_bad.log scripts/check_targets.tcl
 
+# the slice's cell area by class at each stage database
+AREA_LEVEL ?= saida_slice
+AREA_DIR = $(BUILD)/$(AREA_LEVEL)
+AREA_STAGES ?= gpl=$(AREA_DIR)/place/$(AREA_LEVEL)_gpl.odb place=$(AREA_DIR)/place/$(AREA_LEVEL).odb cts=$(AREA_DIR)/cts/$(AREA_LEVEL).odb \
+  grt=$(AREA_DIR)/route/$(AREA_LEVEL)_grt.odb routed=$(AREA_DIR)/final/$(AREA_LEVEL).odb eco=$(AREA_DIR)/eco/$(AREA_LEVEL).odb
+.PHONY: area-by-class area-by-class-bad
+area-by-class:
+	@mkdir -p $(BUILD)/checks
+	STAGES='$(AREA_STAGES)' TABLE=$(BUILD)/checks/area_by_class_$(AREA_LEVEL).txt \
+	  $(OPENROAD) $(BUILD)/checks/area_by_class.log scripts/area_by_class.tcl
+area-by-class-bad:
+	@mkdir -p $(BUILD)/checks
+	STAGES='gpl=$(AREA_DIR)/place/$(AREA_LEVEL)_gpl.odb bad=tests/cases/area_not_a_database.txt' \
+	  $(OPENROAD) $(BUILD)/checks/area_by_class_bad.log scripts/area_by_class.tcl
+
 # flat timing of the engine in every mode and at every corner
 FLAT_MODES := func shift
 FLAT_CORNERS := SS TT FF

@@ -888,16 +888,19 @@ their ``core_clk`` copies, the control bridge and the divider next to the
 east pins.
 
 The slice outline follows from its cells at the 52% utilization (cells, taps
-and macros over the core). The first placed slice holds 4,950 um2 of cells,
-50 um2 of taps and 10 macros of 8.36 x 28 um (2,341 um2), so its core is
-14,240 um2. The core height of 118.8 um (440 rows) is chosen so that eight
-slices fit the strip, which makes the core 119.88 um wide and the die 120.96 x
-119.88 um. Four bank macros stand in a column at the west edge, mirrored so
-that their pins face east, and four at the east edge, facing west, 30.24 um
-apart. The two FIFO macros stand back to back at the south centre. Macros are
-never turned by 90 degrees and keep a 2 um keep-out. Lanes enter on the north
-edge above their logic, and the band's signals leave on the south edge, the
-records on both sides of the FIFO macros.
+and macros over the core; fill, decap and spacers are not counted). With the
+outline frozen, 52.0% is a ceiling: the routed slice, the database that is
+signed off, holds at most 52.0%, and the placed slice no more. The targets
+check and the floorplan check hold the two to it. The first placed slice holds
+4,950 um2 of cells, 50 um2 of taps and 10 macros of 8.36 x 28 um (2,341 um2),
+so its core is 14,240 um2. The core height of 118.8 um (440 rows) is chosen so
+that eight slices fit the strip, which makes the core 119.88 um wide and the
+die 120.96 x 119.88 um. Four bank macros stand in a column at the west edge,
+mirrored so that their pins face east, and four at the east edge, facing west,
+30.24 um apart. The two FIFO macros stand back to back at the south centre.
+Macros are never turned by 90 degrees and keep a 2 um keep-out. Lanes enter on
+the north edge above their logic, and the band's signals leave on the south
+edge, the records on both sides of the FIFO macros.
 
 The M7 pitch of 6.912 um is the least common multiple of the vertical track
 pitches (0.036, 0.048 and 0.064 um) and the site width (0.054 um). The slice

@@ -32,12 +32,21 @@ saida_slice_SIGNAL_LAYERS := M2-M6
 saida_slice_CLOCK_LAYERS := M4-M6
 saida_slice_PLACE_DENSITY := 0.62
 saida_slice_MODIFY_LOOP := *g_bank*
-# nets above this fanout are split at placement and after the tree
-saida_slice_MAX_FANOUT := 24
+# nets above this fanout are split at placement and after the tree; at 24
+# the splits took 815 buffers (62 um2), at 32 they take 469 (36 um2) and the
+# tree stage's slack falls from 39.3 to 33.5 ps (runs/slice_area.rst); at 40
+# the tree's spread rose to 53 ps and hold cells by 37 um2
+saida_slice_MAX_FANOUT := 32
 
 # clock tree
-saida_slice_CTS_BUFFERS := BUFx12_ASAP7_75t_L
-saida_slice_CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+# The tree builder gives every gated clock net a tree of its own, with the
+# root buffer at its root and at its first branches: with BUFx16f there, 440
+# of them (141 um2) drove 4 to 18 loads each, and BUFx12 leaves drove about
+# ten registers. BUFx8 serves both, for 141.9 um2 of tree against 210.7 and
+# 18 ps more insertion (mean 261 ps at SS), and the hold cells fell from 973
+# to 653 with it (runs/slice_area.rst).
+saida_slice_CTS_BUFFERS := BUFx8_ASAP7_75t_L
+saida_slice_CTS_ROOT_BUFFER := BUFx8_ASAP7_75t_L
 saida_slice_MACRO_CLOCK_DRIVER := BUFx12f_ASAP7_75t_L
 saida_slice_MACRO_CLOCK_TAP := BUFx4f_ASAP7_75t_L
 saida_slice_MACRO_CLOCK_LEAD := 50

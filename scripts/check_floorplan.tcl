@@ -36,8 +36,10 @@ proc setting {key} {
 }
 
 # targets
+# the outline is sized at 52% (the setting), and the placed design may not
+# exceed it, since the routed slice is held to at most 52% (Saida-MBT
+# specification, Floorplan)
 set target_utilization 52.0
-set utilization_tolerance 1.5
 set min_halo 2.0
 set chains 8
 set top_layer M6
@@ -78,10 +80,10 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100.0 * $area / $core_area}]
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-  fail [format "utilization %.1f%%, target %.1f%%" $utilization $target_utilization]
+if {$utilization > $target_utilization} {
+  fail [format "utilization %.2f%%, at most %.1f%%" $utilization $target_utilization]
 } else {
-  pass [format "utilization %.1f%%" $utilization]
+  pass [format "utilization %.2f%%, at most %.1f%%" $utilization $target_utilization]
 }
 
 # macros: banks in two columns with pins toward the middle, FIFO pair south

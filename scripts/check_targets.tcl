@@ -16,8 +16,9 @@ proc pass {message} {
 
 # targets
 set max_slvt_pct 35.0
-set target_utilization 52.0
-set utilization_tolerance 1.5
+# the slice's utilization is a ceiling on the routed database (Saida-MBT
+# specification, Floorplan): the outline is frozen, so a lower figure only leaves room
+set max_utilization 52.0
 set max_channel_um 10.0
 set slices_expected 8
 set strap_layer M7
@@ -108,10 +109,10 @@ if {$slice ne ""} {
   }
   set core [$slice getCoreArea]
   set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]) / $dbu / $dbu)}]
-  if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-    fail [format "slice utilization %.1f%%, target %.1f%% within %.1f" $utilization $target_utilization $utilization_tolerance]
+  if {$utilization > $max_utilization} {
+    fail [format "slice utilization %.2f%%, at most %.1f%%" $utilization $max_utilization]
   } else {
-    pass [format "slice utilization %.1f%%" $utilization]
+    pass [format "slice utilization %.2f%%, at most %.1f%%" $utilization $max_utilization]
   }
 }
 

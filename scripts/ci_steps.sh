@@ -129,6 +129,9 @@ fi
       pin "$check_cores"
       step "floorplan targets" run_make "$check_cores" check-floorplan
       step "floorplan check fails on bad settings" expect_fail run_make "$check_cores" check-floorplan-bad
+      step "slice area by class after global placement" run_make "$check_cores" area-by-class \
+        AREA_STAGES=gpl=$placed
+      step "area by class fails on a file that is no database" expect_fail run_make "$check_cores" area-by-class-bad
       step "scan shift through every slice chain" run_make "$check_cores" check-scan-shift-slice SCAN_SLICE=$placed
     ) &
     # the slice's function checks take about half as long as its flow, so
@@ -139,6 +142,7 @@ fi
     wait
   else
     for name in "slice early" "floorplan targets" "floorplan check fails on bad settings" \
+        "slice area by class after global placement" "area by class fails on a file that is no database" \
         "scan shift through every slice chain"; do
       not_run "$name" "the slice was not placed"
     done

@@ -48,6 +48,7 @@ tail -n 3 $out/saida_mbt.log
 run "scan shift" make check-scan-shift CPUS=0-14
 run "flat timing" make check-flat-timing CPUS=0-5 THREADS=6
 run "targets" make check-targets
+run "slice area by class" make area-by-class
 
 echo "wall time of each step:"
 printf '  %s\n' "${times[@]}"
@@ -55,5 +56,5 @@ echo "wall time of each tool run: build/stage_times.log"
 for name in "${failed[@]}"; do
   echo "failed: $name"
 done
-echo "$(( 9 - ${#failed[@]} )) passed, ${#failed[@]} failed"
+echo "$(( 10 - ${#failed[@]} )) passed, ${#failed[@]} failed"
 [ ${#failed[@]} -eq 0 ]
