@@ -269,7 +269,7 @@ and macros over the core).
      - second ECO round (sizing only), detailed route, extraction; no sign-off
      - -0.8 (flow)
      - -0.8 (flow)
-     - 
+     -
      - 0
      - 0 (flow)
      - 38,753 cells, 79.1%
@@ -287,10 +287,10 @@ and macros over the core).
      - synthesis to ECO; stopped in the second ECO round, no sign-off
      - -10.1 (flow)
      - -19.7 (flow)
-     - 
+     -
      - 0
      - 0 (flow)
-     - 
+     -
    * - slice-14
      - ``eb8e1c1``, ``make signoff`` from an empty build folder
      - synthesis to ECO, GDS, views, whole sign-off: SIGNOFF PASS (lock run alone); SIGNOFF PASS, 29 checks, in ``make signoff`` of ``96c21d3``
@@ -337,6 +337,115 @@ and macros over the core).
      - 0 (sign-off drc)
      - 39,254 cells
 
+   * - area-1
+     - ``293c7ba`` with the change: root BUFx12, leaves BUFx8
+     - clock tree, from slice-15's placement
+     - +33.6
+     - 0
+     - +6.2 (FF)
+     -
+     -
+     - 53.19%
+   * - area-2
+     - ``293c7ba`` with the change: root BUFx16f, ``-tree_buf`` BUFx8, leaves BUFx6f
+     - clock tree, from slice-15's placement
+     - +14.6
+     - 0
+     - +6.8 (FF)
+     -
+     -
+     - 53.53%
+   * - area-3
+     - ``293c7ba`` with the change: root BUFx8, leaves BUFx6f
+     - clock tree, from slice-15's placement
+     - +28.3
+     - 0
+     - +7.3 (FF)
+     -
+     -
+     - 52.90%
+   * - area-4
+     - ``293c7ba`` with the change: root and leaves BUFx8
+     - clock tree, from slice-15's placement
+     - +39.3
+     - 0
+     - +5.0 (FF)
+     -
+     -
+     - 52.97%
+   * - area-5
+     - ``293c7ba`` with the change: timing-driven placement keeps none of its repair
+     - placement (from slice-15's floorplan)
+     - -4.6
+     - -21.3
+     -
+     -
+     -
+     - 51.43% placed (slice-15: 51.44%)
+   * - area-6
+     - ``293c7ba`` with the change: area-4, hold cells HB1xp67 and HB2xp67 only
+     - clock tree, from slice-15's placement
+     - +39.3
+     - 0
+     - +5.0 (FF)
+     -
+     -
+     - 52.96%
+   * - area-7
+     - ``293c7ba`` with the change: area-4, sink clusters of 20
+     - clock tree, from slice-15's placement
+     - +31.2
+     - 0
+     - +5.0 (FF)
+     -
+     -
+     - 52.89%
+   * - area-8
+     - ``293c7ba`` with the change: area-4, fanout limit 40
+     - clock tree, from slice-15's global placement
+     - +7.6
+     - 0
+     - +5.5 (FF)
+     -
+     -
+     - 53.01%
+   * - area-9
+     - ``293c7ba`` with the change: area-4, ``-balance_levels``
+     - clock tree, from slice-15's placement
+     - +39.3
+     - 0
+     - +5.0 (FF)
+     -
+     -
+     - 52.97%
+   * - area-10
+     - ``293c7ba`` with the change: area-4, fanout limit 32 (the settings of ``e135aad``)
+     - clock tree and global route, overflow 0, from slice-15's global placement
+     - +33.5 (global route +3.3)
+     - 0
+     - +5.1 (global route +2.8) (FF)
+     - 0
+     -
+     - 52.80%
+   * - area-11
+     - ``293c7ba`` with the change: area-10, the platform's ABC area script
+     - clock tree, from slice-15's synthesis
+     - +39.6
+     - 0
+     - +7.5 (FF)
+     -
+     -
+     - 52.68%
+   * - area-12
+     - ``293c7ba`` with the change: area-10, one ABC restructuring round
+     - clock tree, from slice-15's synthesis
+     - +28.0
+     - 0
+     - +6.7 (FF)
+     -
+     -
+     - 53.32% of a 14,036.5 um2 core
+
 Records:
 
 * ``slice_size.rst`` (slice-1): collision buffer depth and the slice's size
@@ -344,6 +453,9 @@ Records:
 * ``top_placement.rst`` (top-1, top-2): the strip floorplan and the merged registers
 * ``slice_backend.rst`` (slice-5 to slice-13): the slice's clock tree,
   routing, ECO, IR drop and whole sign-off runs
+* ``slice_area.rst`` (area-1 to area-12): the slice's area by class at the
+  tree stage and the attempts to bring it under 52.0%, with their tables in
+  ``reports/area_runs_tree_stage.txt``
 * ``top_backend.rst`` (top-3 to top-16): the top's clock trees, routing,
   RTL and scan changes and whole sign-off runs, and the trials on top-9c's
   databases (clock gate copies, repair at global route)
@@ -382,6 +494,9 @@ Records:
   top-14's routed grid
 * ``reports/top-15_checks.txt``: top-15's ECO, its whole sign-off at
   ``8c84427`` and flat timing on it
+* ``reports/ci_e135aad.txt``: ``.ci/run`` from a clean worktree of commit
+  ``e135aad`` with an empty HOME on eight cores beside a ``make signoff``:
+  16 steps passed, about 10 minutes
 * ``reports/make_signoff_8c84427.txt``: ``make signoff`` from a clean
   checkout of commit ``8c84427`` with an empty build folder (slice-15,
   top-16), 4 hours 1 minute: step and tool times, both sign-off verdicts,

@@ -386,9 +386,12 @@ flow's logs:
 
 The ECO (threshold-voltage swaps, 164 s), the GDS and the three views
 (about 43 s each) followed. The core utilization is 53.7% again, as in
-slice-10, against the 52% target: placement ends at 51.4%, and about 1.5
-points are the hold buffers that the register files' 50 ps hold time takes.
-That miss stays listed.
+slice-10, against the 52% target: placement ends at 51.4%, and the tree
+stage adds 2.25 points. This record first put about 1.5 points of that on
+hold buffers for the register files' 50 ps hold time; the area by class
+(``slice_area.rst``) shows otherwise: the tree stage adds 738 clock buffers
+(1.48 points) and 973 hold cells (0.70 points), none of them on paths into
+the register files. That miss stays listed.
 
 Its whole sign-off run (``signoff run signoff/saida_slice.toml -j 7
 --record``) ended and wrote its figures to ``runs/signoff.csv``: setup
