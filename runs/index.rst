@@ -445,6 +445,15 @@ and macros over the core).
      -
      -
      - 53.32% of a 14,036.5 um2 core
+   * - area-13
+     - ``e135aad`` with the change: placement density 0.70
+     - clock tree, from slice-15's floorplan
+     - +38.8
+     - 0
+     - +5.6 (FF)
+     -
+     -
+     - 52.91%
 
 Records:
 
@@ -453,7 +462,7 @@ Records:
 * ``top_placement.rst`` (top-1, top-2): the strip floorplan and the merged registers
 * ``slice_backend.rst`` (slice-5 to slice-13): the slice's clock tree,
   routing, ECO, IR drop and whole sign-off runs
-* ``slice_area.rst`` (area-1 to area-12): the slice's area by class at the
+* ``slice_area.rst`` (area-1 to area-13): the slice's area by class at the
   tree stage and the attempts to bring it under 52.0%, with their tables in
   ``reports/area_runs_tree_stage.txt``
 * ``top_backend.rst`` (top-3 to top-16): the top's clock trees, routing,

@@ -1,4 +1,4 @@
-Slice area recovery (area-1 to area-12)
+Slice area recovery (area-1 to area-13)
 =======================================
 
 Release 1.0's slice (slice-15) is 53.69% utilized on its routed database,
@@ -144,6 +144,13 @@ Runs
      - +28.0 ps
      - 57.1 ps
      - 955
+   * - area-13
+     - area-10, placement density 0.70 (0.62)
+     - 5,145.1
+     - 52.91%
+     - +38.8 ps
+     - 60.1 ps
+     - 829
 
 What each attempt gave
 ----------------------
@@ -175,6 +182,9 @@ What each attempt gave
   but 31 um2 more hold cells, and a smaller netlist shrinks the outline
   that the floorplan derives from it (a core of 14,036.5 um2), which the
   frozen outline forbids. Neither was taken.
+* Placement density (area-13, run beside the release's ``make signoff`` on
+  ``e135aad``'s settings). At 0.70 the placer's slew buffers fell by 41
+  (2.5 um2), and the tree's spread rose to 60.1 ps with 177 more hold cells.
 
 area-10's settings (BUFx8 root and leaves, fanout limit 32) were taken into
 the flow: at the tree stage 52.80% (-126.2 um2 against slice-15), at global
@@ -189,7 +199,7 @@ What remains above the ceiling is spread thin: 1,833 slew buffers (163 um2),
 nets and 244 on input ports held to a minimum input delay of 0 against the
 mean register clock, 811 clock buffers (142 um2) and the fanout splits
 (36 um2). The hold count follows the tree's spread, which moved between
-39.8 and 56.5 ps with small changes of placement, and with it 300 hold
-cells. Cutting a further 114 um2 would take a change of the logic (2,575
+39.8 and 69.6 ps with small changes of placement, and with it up to 370
+hold cells. Cutting a further 114 um2 would take a change of the logic (2,575
 um2 of combinational cells) or of the scan chains' order across leaf clock
 nets, neither of which was tried.
