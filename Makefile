@@ -172,11 +172,13 @@ $(1)_ECO_SCRIPT ?= flow/scripts/eco.tcl
 $(1)_ECO_FROM ?= final
 $(1)_ECO_REPAIR ?= design setup hold
 $(1)_ECO_HALO ?= 2.0
+# the ECO's own hold margin, where it differs from the tree stage's
+$(1)_ECO_HOLD_MARGIN ?=
 $(1)_ECO_ENV = $$($(1)_BACKEND_ENV) ECO_FROM=$$($(1)_ECO_FROM) ECO_TO=eco ECO_REPAIR='$$($(1)_ECO_REPAIR)' \
-  ECO_HALO=$$($(1)_ECO_HALO)
+  ECO_HALO=$$($(1)_ECO_HALO) $$(if $$($(1)_ECO_HOLD_MARGIN),HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN))
 $$($(1)_OUT)/eco/inputs.sha: FORCE
 	$$(call stamp,$$($(1)_ECO_SCRIPT) flow/scripts/open.tcl flow/scripts/checks.tcl flow/scripts/corners.tcl \
-	  flow/scripts/reports.tcl flow/scripts/hold.tcl $($(1)_SDC),$$($(1)_ECO_ENV))
+	  flow/scripts/reports.tcl flow/scripts/hold.tcl flow/scripts/fill.tcl flow/scripts/slice_scope.tcl $($(1)_SDC),$$($(1)_ECO_ENV))
 
 $$($(1)_OUT)/eco/$(1).odb: $$($(1)_OUT)/eco/inputs.sha $$($(1)_OUT)/$$($(1)_ECO_FROM)/$(1).odb
 	env $$($(1)_ECO_ENV) $$(OPENROAD) $$($(1)_OUT)/logs/eco.log $$($(1)_ECO_SCRIPT)

@@ -63,10 +63,16 @@ saida_slice_ROUTE_ADJUSTMENT := M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.15
 saida_slice_DECAP_CELLS := $(foreach flavour,L SL R,$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(flavour)))
 saida_slice_FILL_CELLS := $(foreach flavour,L SL R,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
 
-# ECO: threshold-voltage swaps alone on the routed slice. The ECO that
-# resizes and buffers (flow/scripts/eco.tcl) stopped on DRT-1231 in slice-7
-# and slice-9. In slice-9 the pins lay far from the changed cell, on wires
-# that the first route had cut at a gcell line on the pin itself, and wider
-# rewiring around the change could not reach them. eco.tcl now rewires such
-# nets before it routes, but has not run on the slice since.
-saida_slice_ECO_SCRIPT := flow/scripts/eco_swap.tcl
+# ECO: threshold-voltage swaps on the routed slice (flow/scripts/eco_swap.tcl,
+# the swap stage), then hold repair with delay cells on the swapped database
+# (flow/scripts/eco.tcl). The swaps alone left hold at -1.4 ps at FF in the
+# flow and -3.1 ps in sign-off on one scan input of the area-10 slice
+# (runs/slice_area.rst), a port path that no swap can lengthen. eco.tcl
+# stopped on DRT-1231 in slice-7 and slice-9, where the pins lay on wires
+# that the first route had cut at a gcell line on the pin itself; it now
+# rewires such nets before it routes. Its margin covers the 1.7 ps by which
+# sign-off read that endpoint worse than the flow.
+saida_slice_ECO_SCRIPT := flow/scripts/eco.tcl
+saida_slice_ECO_FROM := swap
+saida_slice_ECO_REPAIR := hold
+saida_slice_ECO_HOLD_MARGIN := 5
