@@ -26,15 +26,15 @@ saida_slice,bench_samples_per_cycle,32
 saida_slice,bench_storm_end_ns,11885.8
 saida_slice,bench_storm_start_ns,976
 saida_slice,bench_worst_bank_drop_pct,74.95
-saida_slice,cell_area_um2,5255.17
+saida_slice,cell_area_um2,5129.59
 saida_slice,core_area_um2,14241.7
 saida_slice,die_area_um2,14500.7
 saida_slice,excepted_endpoints,0
 saida_slice,exceptions,4
-saida_slice,hold_slack_ns,0.000964
+saida_slice,hold_slack_ns,0.005477
 saida_slice,period_ns,0.909
-saida_slice,power_mw,28.5542
-saida_slice,setup_slack_ns,0.030199
+saida_slice,power_mw,27.9423
+saida_slice,setup_slack_ns,0.013846
 saida_slice,synth_cells,33397
 saida_slice,timed_endpoints,24918
-saida_slice,wire_length_um,282658
+saida_slice,wire_length_um,279037
