@@ -203,3 +203,77 @@ mean register clock, 811 clock buffers (142 um2) and the fanout splits
 hold cells. Cutting a further 114 um2 would take a change of the logic (2,575
 um2 of combinational cells) or of the scan chains' order across leaf clock
 nets, neither of which was tried.
+
+Slice-16 and slice-17: the settings of area-10 to sign-off
+-----------------------------------------------------------
+
+Slice-16 is the slice of ``make signoff`` from a clean checkout of commit
+``e135aad`` (area-10's settings) with an empty build folder; its tree stage
+repeated area-10 exactly. Global route read +3.3 ps of setup at SS, detailed
+route ended with 0 violations, and the flow's extraction read setup -4.5 ps
+and hold -5.0 ps at FF before the ECO. The ECO's threshold-voltage swaps (43
+cells to SL, 2 to R) brought setup to +14.3 ps and left hold at -1.4 ps at
+FF. Sign-off then failed on two checks (``reports/slice-16_signoff.txt``):
+
+* slack: hold -3.1 ps at FF, in both modes, from ``scan_in[6]`` through its
+  port buffer, already swapped to R, into the SI pin of
+  ``g_bank[0].u_pipe.last_word[7]``; 1 of 12,240 endpoints. The input's
+  minimum delay of 0 counts from the register nearest the mean clock arrival
+  (128.5 ps at FF) and the flop's clock arrives at 150.3 ps. No swap can
+  lengthen that path.
+* record: cell area (5,129 against 5,255.2 um2) and power (27.94 against
+  28.55 mW) moved by more than 2% from ``runs/signoff.csv``.
+
+The run was stopped there, with the top in its hold stage (top-17).
+
+Commit ``45d2fee`` runs the ECO's hold repair after the swaps
+(``flow/scripts/eco.tcl`` from the swap stage, delay cells only, a margin
+of 5 ps to cover the 1.7 ps by which sign-off read the endpoint worse than
+the flow). On slice-16's routed database (slice-17) it placed 6 hold cells,
+rewired 692 nets around them (2 pins with a wire cut on them at a gcell
+line), and its detailed route ended with 0 violations; the flow then read
+setup +13.8 ps and hold +5.5 ps at FF. The run did not stop on DRT-1231,
+as slice-7's and slice-9's had.
+
+Slice-17's sign-off passed every check but the record
+(``reports/slice-17_signoff.txt``): setup +13.8 ps, hold +5.5 ps, 27.94 mW,
+drop 2.12 mV (0.34%) on VDD and 2.24 mV (0.36%) on VSS. The slice rows of
+``runs/signoff.csv`` were recorded from it. Its routed ECO database is
+52.80% utilized (7,520.3 um2 over 14,241.7 um2), against slice-15's 53.69%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - slice-15 (um2)
+     - slice-17 (um2)
+   * - clock tree buffers
+     - 210.7 (738)
+     - 141.9 (811)
+   * - hold cells
+     - 99.3 (973)
+     - 67.2 (658)
+   * - fanout buffers
+     - 61.9 (815)
+     - 35.9 (469)
+   * - slew and capacitance buffers
+     - 7.3
+     - 9.3
+   * - placement buffers
+     - 163.0
+     - 163.3
+   * - combinational logic
+     - 2,574.7
+     - 2,574.5
+   * - sequential cells and clock gates
+     - 2,099.9
+     - 2,099.8
+   * - all cells, taps and macros
+     - 7,645.9 (53.69%)
+     - 7,520.3 (52.80%)
+
+The slice gave up 16.4 ps of setup margin at SS (+30.2 to +13.8 ps) and
+gained 4.5 ps of hold (+1.0 to +5.5 ps). Its register clock arrival at SS at
+the tree stage rose from a mean of 243.0 to 260.7 ps with a spread of 41.2
+ps (39.7 ps), and the Liberty views' clock tree path from 140.5 to 234.3 ps
+to 155.2 to 265.0 ps.
