@@ -91,18 +91,21 @@ Closed:
 
 Open:
 
-* Slice utilization is 53.7% against the 52% target within 1.5 points, so
-  the project's target check fails: placement ends at 51.4%, and about 1.5
-  points are the hold buffers that the register files' 50 ps hold time
-  takes (`runs/slice_backend.rst`).
+* Slice utilization (release 1.0, slice-15) is 53.69% against the
+  specification's ceiling of 52.0%. The area by class
+  (`scripts/area_by_class.tcl`, `runs/slice_area.rst`) puts the tree
+  stage's 2.25 points on 738 clock buffers (1.48 points) and 973 hold cells
+  (0.70), none of them on paths into the register files; the earlier
+  statement here that about 1.5 points were hold buffers for the register
+  files' hold time was wrong. Release 1.1 (below) takes it to 52.80%.
 * The top's setup margin at SS is 6.2 ps. The ECO repairs to a 50 ps margin
   because the nets it changes are timed on estimates, which read the band's
   worst paths about 40 ps better than their extracted wires (top-12b).
 * The top's insertion delay at SS is 572 ps, over the aim of half the
   period: a slice's pin is about 640 um of wire from the clock pin.
-* `runs/signoff.csv` holds top-12's and slice-13's figures; the record
-  check passed the release's figures against it within 2%, and they were
-  not recorded again.
+* `runs/signoff.csv` holds top-12's figures and, since release 1.1's
+  slice, slice-17's; release 1.0's record check had passed top-16 and
+  slice-15 against top-12's and slice-13's within 2%.
 
 ## Release 1.0
 
@@ -122,6 +125,31 @@ timing pass; the targets check fails on slice utilization (53.7%, target
 52% within 1.5, cause above). The other open items, with their figures and
 causes, are those under Status: the top's 6.2 ps setup margin, its 572 ps
 insertion delay and the unrecorded `runs/signoff.csv`.
+
+## Release 1.1 (in progress)
+
+Release 1.1 recovers slice area with both levels signed off; nothing else
+changes in it. Its design commit is `45d2fee`: the slice's clock tree on
+BUFx8 at the root and the leaves, a fanout limit of 32, and hold repair with
+delay cells after the ECO's swaps; the targets check now holds the routed
+slice to at most 52.0% (`runs/slice_area.rst`).
+
+* Slice-17 (`45d2fee`): its sign-off passes every check but the record of
+  the figures that the release moved (setup +13.8 ps, hold +5.5 ps at FF,
+  27.94 mW, drop 0.34% on VDD), after which `runs/signoff.csv`'s slice rows
+  were recorded from it (`runs/reports/slice-17_signoff.txt`). Its stages
+  through detailed route are those of the clean `make signoff` of `e135aad`
+  (slice-16), which failed hold by 3.1 ps on one scan input and was stopped.
+* Utilization 52.80% on the routed ECO database (53.69% in release 1.0),
+  above the 52.0% ceiling by 0.80 points (114 um2). Thirteen runs at the tree
+  stage (area-1 to area-13) tried the tree's buffers, the placer's repair,
+  the fanout limit, the hold cells, the sink clusters, synthesis and
+  placement density; what limits it is listed in `runs/slice_area.rst`.
+* Top-18, the top on slice-17's views, was in its detailed route when this
+  was written.
+* A `make signoff` from a clean checkout of the release's final commit has
+  not run yet: the record check can pass only once `runs/signoff.csv` holds
+  the figures of the same design, so that run follows the recording.
 
 ## Building
 
@@ -144,6 +172,8 @@ to `build/stage_times.log`.
 | `make signoff` | every level to GDS, the `signoff` command and the project's own scripts, the slice's sign-off beside the top's flow |
 | `make ci` | the test command: what CI runs |
 | `make check-floorplan` | holds the placed slice to the floorplan and scan targets |
+| `make area-by-class` | the slice's cell area by class and hold cause at each stage database, with the utilization as the targets check measures it (`build/checks/area_by_class_saida_slice.txt`; `make area-by-class-bad` must fail) |
+| `make check-targets` | holds both levels to the targets that the sign-off command does not measure (slice utilization at most 52.0%, SLVT share, channels, straps, summed drop) |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make readme-image` | the small layout picture above |
 
@@ -159,8 +189,8 @@ which is the project's sign-off and is not part of this repository.
 levels (`signoff run --only lock,design,bench,coverage,mutants`), the slice
 flow through global placement (`make ci-flow`), the top synthesis, the early
 sign-off of each level (the slice on its placed database, the top on its
-netlist), and the floorplan, scan shift and reset checks with their
-bad-input runs. The steps run side by side in four groups, each pinned to
+netlist), and the floorplan, area by class, scan shift and reset checks
+with their bad-input runs. The steps run side by side in four groups, each pinned to
 its own share of the cores: on 15 cores the slice flow gets three, the top's
 function checks six, the slice's four, and the top synthesis with the short
 checks two. Global placement gains little from more threads and sets the
@@ -170,6 +200,8 @@ detailed route); the CI run of commit `d816ea2` took 728 s. `.ci/run` from a
 clean worktree of commit `b37526f`, with an empty HOME and eight cores beside
 a slice flow on the other seven, passed all 14 steps in 912 s
 (`runs/reports/ci_b37526f.txt`); the top's mutants (901 s) set its wall time.
+The same from commit `e135aad` passed all 16 steps in about 10 minutes
+beside a `make signoff` (`runs/reports/ci_e135aad.txt`).
 
 ## Sign-off
 
