@@ -445,6 +445,24 @@ and macros over the core).
      -
      -
      - 53.32% of a 14,036.5 um2 core
+   * - slice-16
+     - ``e135aad``, ``make signoff`` from an empty build folder, stopped after the slice's sign-off
+     - synthesis to ECO (swaps), GDS, views, whole sign-off: SIGNOFF FAIL (hold, record)
+     - +14.3 (sign-off)
+     - 0
+     - -3.1 (sign-off, one scan input)
+     - 0
+     - 0 (sign-off drc)
+     - 52.80%
+   * - slice-17
+     - ``45d2fee``, swap and ECO stages on slice-16's routed database
+     - ECO with hold repair, GDS, views, whole sign-off: every check passes but the record
+     - +13.8 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 52.80%
    * - area-13
      - ``e135aad`` with the change: placement density 0.70
      - clock tree, from slice-15's floorplan
@@ -506,6 +524,12 @@ Records:
 * ``reports/ci_e135aad.txt``: ``.ci/run`` from a clean worktree of commit
   ``e135aad`` with an empty HOME on eight cores beside a ``make signoff``:
   16 steps passed, about 10 minutes
+* ``reports/ci_8f91476.txt``: the same from commit ``8f91476`` (the slice's
+  ECO change in) on five cores beside a top flow: 16 steps passed, about 16
+  minutes
+* ``reports/slice-16_signoff.txt``, ``reports/slice-17_signoff.txt``: the
+  slice's sign-off runs of release 1.1 and the area by class at every stage
+  of slice-15 and slice-17
 * ``reports/make_signoff_8c84427.txt``: ``make signoff`` from a clean
   checkout of commit ``8c84427`` with an empty build folder (slice-15,
   top-16), 4 hours 1 minute: step and tool times, both sign-off verdicts,
