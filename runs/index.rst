@@ -463,6 +463,15 @@ and macros over the core).
      - 0
      - 0 (sign-off drc)
      - 52.80%
+   * - top-18
+     - ``45d2fee``, on slice-17's views, ``make signoff`` in slice-17's build folder
+     - synthesis to detailed route; the ECO stopped on GRT-0703 in its setup repair
+     - -34.6 (routed, flow extraction)
+     - -439.5
+     - +2.5 (routed, SS)
+     - 0
+     - 0 (detailed route)
+     -
    * - area-13
      - ``e135aad`` with the change: placement density 0.70
      - clock tree, from slice-15's floorplan
@@ -527,6 +536,8 @@ Records:
 * ``reports/ci_8f91476.txt``: the same from commit ``8f91476`` (the slice's
   ECO change in) on five cores beside a top flow: 16 steps passed, about 16
   minutes
+* ``reports/top-18_eco_stop.txt``: top-18's stage times, its flow timing at
+  each stage and the ECO's stop on GRT-0703
 * ``reports/slice-16_signoff.txt``, ``reports/slice-17_signoff.txt``: the
   slice's sign-off runs of release 1.1 and the area by class at every stage
   of slice-15 and slice-17

@@ -41,7 +41,8 @@ build folder).
 | engine, flat timing of both netlists | no negative slack | worst hold +2.7 ps at FF, worst setup +6.2 ps at SS (project's check) | top-16, slice-15 | `8c84427` |
 | samples applied per cycle (engine) | at least 32 | 32 (sign-off bench) | top-16, slice-15 | `8c84427` |
 | sample to export record, no contention | at most 20 cycles | 16 (sign-off bench) | top-16, slice-15 | `8c84427` |
-| slice utilization | 52% | 53.7% routed | slice-15 | `8c84427` |
+| slice utilization | at most 52.0% routed | 53.69% routed | slice-15 | `8c84427` |
+| slice utilization, release 1.1 | at most 52.0% routed | 52.80% routed; sign-off setup +13.8 ps, hold +5.5 ps | slice-17 | `45d2fee` |
 | channels between slices | at most 10 um | 3.46 um | top-16 | `8c84427` |
 | SLVT share of cells | at most 35% | 2.9% of both levels' cells (project's check) | top-16, slice-15 | `8c84427` |
 | static IR drop per rail at burst-storm power | 1.8% top, 0.6% slice (3% at 1.25 x, both levels) | top 1.53%, slice 0.47%; sum 2.00%, 2.50% at 1.25 x (sign-off) | top-16, slice-15 | `8c84427` |
@@ -145,8 +146,16 @@ slice to at most 52.0% (`runs/slice_area.rst`).
   stage (area-1 to area-13) tried the tree's buffers, the placer's repair,
   the fanout limit, the hold cells, the sink clusters, synthesis and
   placement density; what limits it is listed in `runs/slice_area.rst`.
-* Top-18, the top on slice-17's views, was in its detailed route when this
-  was written.
+* Top-18, the top on slice-17's views (`runs/reports/top-18_eco_stop.txt`),
+  routed with 0 violations and extracted setup -34.6 ps at SS (top-16:
+  -48.4 ps before its ECO), then its ECO stopped in the first iteration of
+  setup repair on GRT-0703 (no routing segment reaches a pin position), so
+  the top has no ECO database, GDS or sign-off in this release yet, and the
+  reset simulation, scan shift and flat timing had nothing to read. The
+  top's insertion after routing is 592.8 ps at SS (573.4 ps in top-13), and
+  the slices' registers stand -27.9 to +27.7 ps from the top's mean
+  (top-13: -10.8 to +21.4 ps). Release 1.0 (below) stays the signed-off
+  release.
 * A `make signoff` from a clean checkout of the release's final commit has
   not run yet: the record check can pass only once `runs/signoff.csv` holds
   the figures of the same design, so that run follows the recording.
