@@ -147,14 +147,15 @@ slice to at most 52.0% (`runs/slice_area.rst`).
   the fanout limit, the hold cells, the sink clusters, synthesis and
   placement density; what limits it is listed in `runs/slice_area.rst`.
 * Top-18, the top on slice-17's views (`runs/reports/top-18_eco_stop.txt`),
-  routed with 0 violations and extracted setup -34.6 ps at SS (top-16:
-  -48.4 ps before its ECO), then its ECO stopped in the first iteration of
-  setup repair on GRT-0703 (no routing segment reaches a pin position), so
-  the top has no ECO database, GDS or sign-off in this release yet, and the
-  reset simulation, scan shift and flat timing had nothing to read. The
-  top's insertion after routing is 592.8 ps at SS (573.4 ps in top-13), and
-  the slices' registers stand -27.9 to +27.7 ps from the top's mean
-  (top-13: -10.8 to +21.4 ps). Release 1.0 (below) stays the signed-off
+  routed with 0 violations and extracted setup -34.6 ps at SS (top-16: -48.4
+  ps before its ECO), then its ECO stopped in the first iteration of setup
+  repair on GRT-0703 (no routing segment reaches a pin position); a trial
+  without its slew repair ended in a segmentation fault in the same setup
+  repair. So the top has no ECO database, GDS or sign-off in this release
+  yet, and the reset simulation, scan shift and flat timing had nothing to
+  read. The top's insertion after routing is 592.8 ps at SS (573.4 ps in
+  top-13), and the slices' registers stand -27.9 to +27.7 ps from the top's
+  mean (top-13: -10.8 to +21.4 ps). Release 1.0 (below) stays the signed-off
   release.
 * A `make signoff` from a clean checkout of the release's final commit has
   not run yet: the record check can pass only once `runs/signoff.csv` holds
