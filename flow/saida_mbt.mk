@@ -242,6 +242,13 @@ $(saida_mbt_OUT)/final/saida_mbt.def $(saida_mbt_OUT)/final/saida_mbt.spef $(sai
 # an ECO on top-12's routed database read +5.6 ps extracted, and sign-off
 # read setup +5.6 ps and hold +3.4 ps (top-12c).
 saida_mbt_ECO_SETUP_MARGIN := 50
+# The setup repair removes no buffer, as in the top's tree and global-route
+# stages. Removing one joins the global routes of its two nets, which come
+# from the routed database's guides here; on top-18's routed database that
+# join stopped on GRT-0703 (no segment of the route reaches a pin's
+# position) in the first iteration, with the ECO's slew repair, and without
+# it ended in a segmentation fault in the same setup repair.
+saida_mbt_ECO_SETUP_ARGS := -skip_buffer_removal
 saida_mbt_ECO_ENV := $(saida_mbt_BACKEND_ENV) MODIFY_LOOP= ECO_RC_TCL=$(TOP_FLOW)/layer_rc.tcl ECO_HALO=0.5 \
   SETUP_MARGIN=$(saida_mbt_ECO_SETUP_MARGIN) SLICE_PIN_HOLD_UNCERTAINTY=$(saida_mbt_SLICE_PIN_HOLD_UNCERTAINTY) \
   SLICE_SETUP_CHECK_DERATE=$(saida_mbt_SLICE_SETUP_CHECK_DERATE) SLICE_HOLD_DERATE=$(saida_mbt_SLICE_HOLD_DERATE) \
@@ -249,10 +256,11 @@ saida_mbt_ECO_ENV := $(saida_mbt_BACKEND_ENV) MODIFY_LOOP= ECO_RC_TCL=$(TOP_FLOW
 $(saida_mbt_OUT)/eco/inputs.sha: FORCE
 	$(call stamp,flow/scripts/eco.tcl flow/scripts/slice_scope.tcl flow/scripts/fill.tcl $(TOP_FLOW)/layer_rc.tcl flow/scripts/open.tcl flow/scripts/checks.tcl \
 	  flow/scripts/corners.tcl flow/scripts/reports.tcl flow/scripts/hold.tcl $(saida_mbt_SDC) $(SLICE_LEF) \
-	  $(SLICE_LIB_SS) $(SLICE_LIB_FF),$(saida_mbt_ECO_ENV))
+	  $(SLICE_LIB_SS) $(SLICE_LIB_FF),$(saida_mbt_ECO_ENV) $(saida_mbt_ECO_SETUP_ARGS))
 
 $(saida_mbt_OUT)/eco/saida_mbt.odb: $(saida_mbt_OUT)/eco/inputs.sha $(saida_mbt_OUT)/final/saida_mbt.odb
 	env $(saida_mbt_ECO_ENV) CORNERS='slow fast' ECO_FROM=final ECO_TO=eco ECO_REPAIR='design setup hold' \
+	  ECO_SETUP_ARGS='$(saida_mbt_ECO_SETUP_ARGS)' \
 	  $(OPENROAD) $(saida_mbt_OUT)/logs/eco.log flow/scripts/eco.tcl
 
 $(saida_mbt_OUT)/eco/saida_mbt.def $(saida_mbt_OUT)/eco/saida_mbt.spef $(saida_mbt_OUT)/eco/saida_mbt.v: \
