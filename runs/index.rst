@@ -472,6 +472,24 @@ and macros over the core).
      - 0
      - 0 (detailed route)
      -
+   * - slice-18
+     - ``befcedd``, ``make signoff`` from an empty build folder
+     - synthesis to ECO, GDS, views, whole sign-off: SIGNOFF PASS, 29 checks
+     - +13.8 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 52.80%
+   * - top-19
+     - ``befcedd``, on slice-18's views, in the same ``make signoff``
+     - synthesis to ECO and GDS, whole sign-off: SIGNOFF FAIL on slack and record, 28 checks pass
+     - -42.4 (sign-off)
+     - -410.7 (sign-off)
+     - +3.0 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     -
    * - area-13
      - ``e135aad`` with the change: placement density 0.70
      - clock tree, from slice-15's floorplan
@@ -541,6 +559,19 @@ Records:
 * ``reports/slice-16_signoff.txt``, ``reports/slice-17_signoff.txt``: the
   slice's sign-off runs of release 1.1 and the area by class at every stage
   of slice-15 and slice-17
+* ``reports/ci_befcedd.txt``: ``.ci/run`` from a clean worktree of commit
+  ``befcedd`` with an empty HOME on eight cores beside ``make signoff``'s
+  slice flow: 16 steps passed, about 10.5 minutes
+* ``reports/make_signoff_befcedd.txt``: ``make signoff`` from a clean
+  checkout of commit ``befcedd`` with an empty build folder (slice-18,
+  top-19): step and tool times, both sign-off verdicts, reset simulation,
+  scan shift, flat timing, targets and the slice's area by class
+* ``reports/slice-18_signoff.txt``, ``reports/top-19_signoff.txt``: the two
+  levels of that run: stage times, the flow's timing at each stage, the
+  ECOs and the whole sign-off runs
+* ``reports/top-19_slack.txt``: the slack check on top-19's
+  routed database before its ECO, and the hold paths at FF into
+  ``g_band[1]``'s head registers on its ECO database
 * ``reports/make_signoff_8c84427.txt``: ``make signoff`` from a clean
   checkout of commit ``8c84427`` with an empty build folder (slice-15,
   top-16), 4 hours 1 minute: step and tool times, both sign-off verdicts,

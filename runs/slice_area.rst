@@ -277,3 +277,16 @@ gained 4.5 ps of hold (+1.0 to +5.5 ps). Its register clock arrival at SS at
 the tree stage rose from a mean of 243.0 to 260.7 ps with a spread of 41.2
 ps (39.7 ps), and the Liberty views' clock tree path from 140.5 to 234.3 ps
 to 155.2 to 265.0 ps.
+
+Slice-18: the release's clean run
+---------------------------------
+
+Slice-18 is the slice of ``make signoff`` from a clean checkout of commit
+``befcedd`` with an empty build folder, whose slice inputs are those of
+``45d2fee``. It ran on seven threads throughout (slice-17's swap and ECO
+stages ran on four). Its ECO report and every figure of its sign-off equal
+slice-17's: 6 hold cells, 0 violations after the ECO's detailed route,
+setup +13.8 ps at SS and hold +5.5 ps at FF, 27.94 mW, 5,129.6 um2 of cells,
+52.80% utilization, and the same clock tree path in its Liberty views. Its
+sign-off gave **SIGNOFF PASS** with 29 checks, the record against slice-17's
+rows included (``reports/slice-18_signoff.txt``).

@@ -130,36 +130,56 @@ insertion delay and the unrecorded `runs/signoff.csv`.
 ## Release 1.1 (in progress)
 
 Release 1.1 recovers slice area with both levels signed off; nothing else
-changes in it. Its design commit is `45d2fee`: the slice's clock tree on
+changes in it. Its slice is that of commit `45d2fee`: the clock tree on
 BUFx8 at the root and the leaves, a fanout limit of 32, and hold repair with
-delay cells after the ECO's swaps; the targets check now holds the routed
-slice to at most 52.0% (`runs/slice_area.rst`).
+delay cells after the ECO's swaps; the targets check holds the routed slice
+to at most 52.0% (`runs/slice_area.rst`). Commit `befcedd` runs the top
+ECO's setup repair without buffer removal, which had stopped top-18's ECO.
 
-* Slice-17 (`45d2fee`): its sign-off passes every check but the record of
-  the figures that the release moved (setup +13.8 ps, hold +5.5 ps at FF,
-  27.94 mW, drop 0.34% on VDD), after which `runs/signoff.csv`'s slice rows
-  were recorded from it (`runs/reports/slice-17_signoff.txt`). Its stages
-  through detailed route are those of the clean `make signoff` of `e135aad`
-  (slice-16), which failed hold by 3.1 ps on one scan input and was stopped.
+The last run is one `make signoff` from a clean checkout of `befcedd` with
+an empty build folder (slice-18 and top-19,
+`runs/reports/make_signoff_befcedd.txt`):
+
+| Level | Verdict | Setup / hold (sign-off) | Run |
+|---|---|---|---|
+| `saida_slice` | SIGNOFF PASS, 29 checks, record included | +13.8 ps at SS / +5.5 ps at FF | slice-18 |
+| `saida_mbt` | SIGNOFF FAIL on slack and record, 28 checks pass | -42.4 ps at SS on 21 endpoints / +3.0 ps at FF | top-19 |
+
+* Slice-18 repeats slice-17 figure for figure: 27.94 mW, drop 0.34% on VDD
+  and 0.36% on VSS, clock slew 33.1 ps, 5,129.6 um2 of cells
+  (`runs/reports/slice-18_signoff.txt`). Against release 1.0's slice it gave
+  up 16.4 ps of setup at SS and gained 4.5 ps of hold at FF.
 * Utilization 52.80% on the routed ECO database (53.69% in release 1.0),
-  above the 52.0% ceiling by 0.80 points (114 um2). Thirteen runs at the tree
-  stage (area-1 to area-13) tried the tree's buffers, the placer's repair,
-  the fanout limit, the hold cells, the sink clusters, synthesis and
-  placement density; what limits it is listed in `runs/slice_area.rst`.
-* Top-18, the top on slice-17's views (`runs/reports/top-18_eco_stop.txt`),
-  routed with 0 violations and extracted setup -34.6 ps at SS (top-16: -48.4
-  ps before its ECO), then its ECO stopped in the first iteration of setup
-  repair on GRT-0703 (no routing segment reaches a pin position); a trial
-  without its slew repair ended in a segmentation fault in the same setup
-  repair. So the top has no ECO database, GDS or sign-off in this release
-  yet, and the reset simulation, scan shift and flat timing had nothing to
-  read. The top's insertion after routing is 592.8 ps at SS (573.4 ps in
-  top-13), and the slices' registers stand -27.9 to +27.7 ps from the top's
-  mean (top-13: -10.8 to +21.4 ps). Release 1.0 (below) stays the signed-off
-  release.
-* A `make signoff` from a clean checkout of the release's final commit has
-  not run yet: the record check can pass only once `runs/signoff.csv` holds
-  the figures of the same design, so that run follows the recording.
+  above the 52.0% ceiling by 0.80 points (114 um2), so the targets check
+  fails on it. Thirteen runs at the tree stage (area-1 to area-13) tried the
+  tree's buffers, the placer's repair, the fanout limit, the hold cells, the
+  sink clusters, synthesis and placement density. What remains is 163 um2
+  of placement buffers for the library's slew limit, 67 um2 of hold cells
+  (345 on scan hops between leaf clock nets, 244 on input ports), 142 um2
+  of clock tree and 36 um2 of fanout splits; a change of the logic or of
+  the scan order across leaf clock nets was not tried
+  (`runs/slice_area.rst`). By class, release 1.0 against release 1.1 at the
+  routed ECO database: clock tree 210.7 / 141.9 um2, hold cells 99.3 / 67.2,
+  fanout buffers 61.9 / 35.9, placement buffers 163.0 / 163.3, logic
+  2,574.7 / 2,574.5, sequential cells and clock gates 2,099.9 / 2,099.8.
+* Top-19's ECO ran its setup repair through (-34.6 ps extracted before it,
+  +29.4 ps on estimates after it), then its hold repair put 877 delay cells,
+  865 of them HB4xp67 (77 ps at SS), on hold misses of the routed database
+  (-19.4 ps at FF on 111 endpoints, the worst into `g_band[1]`'s merge
+  node head registers). Nineteen of them sit on the D pins of `g_band[1]`'s head
+  registers, whose long paths from `g_band[0]` have 59 ps of clock skew
+  against them, and sign-off reads setup -42.4 ps there (20 of its 21
+  failing endpoints; the 21st, -24.7 ps, is a clock gate enable that the
+  setup repair left last, at +29.4 ps on estimates); hold passes at
+  every corner. The hold repair ran with no setup margin, on estimated
+  parasitics for the nets it changed, and chose the largest delay cell
+  (`runs/top_backend.rst`, `runs/reports/top-19_slack.txt`).
+  So the top is not signed off in this release, and `runs/signoff.csv`'s
+  top rows, the specification's drop table and the integration notes'
+  arrivals and model arcs stay those of release 1.0.
+* The top's insertion after routing is 592.8 ps at SS (573.4 ps in top-13),
+  and the slices' registers stand -27.6 to +27.6 ps from the top's mean
+  (top-13: -10.8 to +21.4 ps).
 
 ## Building
 
