@@ -289,4 +289,8 @@ slice-17's: 6 hold cells, 0 violations after the ECO's detailed route,
 setup +13.8 ps at SS and hold +5.5 ps at FF, 27.94 mW, 5,129.6 um2 of cells,
 52.80% utilization, and the same clock tree path in its Liberty views. Its
 sign-off gave **SIGNOFF PASS** with 29 checks, the record against slice-17's
-rows included (``reports/slice-18_signoff.txt``).
+rows included (``reports/slice-18_signoff.txt``). Its area by class at
+every stage (``reports/make_signoff_befcedd.txt``) equals slice-17's in the
+table above; 23 of its 652 tree-stage hold cells are on paths into the
+register files, 345 on scan hops between leaf clock nets, 244 on port
+inputs and 40 on functional paths.

@@ -42,7 +42,7 @@ build folder).
 | samples applied per cycle (engine) | at least 32 | 32 (sign-off bench) | top-16, slice-15 | `8c84427` |
 | sample to export record, no contention | at most 20 cycles | 16 (sign-off bench) | top-16, slice-15 | `8c84427` |
 | slice utilization | at most 52.0% routed | 53.69% routed | slice-15 | `8c84427` |
-| slice utilization, release 1.1 | at most 52.0% routed | 52.80% routed; sign-off setup +13.8 ps, hold +5.5 ps | slice-17 | `45d2fee` |
+| slice utilization, release 1.1 | at most 52.0% routed | 52.80% routed; sign-off setup +13.8 ps, hold +5.5 ps | slice-18 (same figures as slice-17) | `befcedd` |
 | channels between slices | at most 10 um | 3.46 um | top-16 | `8c84427` |
 | SLVT share of cells | at most 35% | 2.9% of both levels' cells (project's check) | top-16, slice-15 | `8c84427` |
 | static IR drop per rail at burst-storm power | 1.8% top, 0.6% slice (3% at 1.25 x, both levels) | top 1.53%, slice 0.47%; sum 2.00%, 2.50% at 1.25 x (sign-off) | top-16, slice-15 | `8c84427` |
@@ -145,6 +145,12 @@ an empty build folder (slice-18 and top-19,
 | `saida_slice` | SIGNOFF PASS, 29 checks, record included | +13.8 ps at SS / +5.5 ps at FF | slice-18 |
 | `saida_mbt` | SIGNOFF FAIL on slack and record, 28 checks pass | -42.4 ps at SS on 21 endpoints / +3.0 ps at FF | top-19 |
 
+* The project's checks in the same run (4 hours 50 minutes): the reset
+  four-state simulation and the scan shift (8 chains) pass; flat timing
+  fails at SS in functional mode on the same setup miss (-42.4 ps) and
+  passes at TT and FF and in shift mode; the targets check fails on the
+  slice's utilization alone (drop 1.49% top + 0.36% slice = 1.85%, 2.31%
+  at 1.25 times; SLVT 1.7%).
 * Slice-18 repeats slice-17 figure for figure: 27.94 mW, drop 0.34% on VDD
   and 0.36% on VSS, clock slew 33.1 ps, 5,129.6 um2 of cells
   (`runs/reports/slice-18_signoff.txt`). Against release 1.0's slice it gave
@@ -231,7 +237,9 @@ clean worktree of commit `b37526f`, with an empty HOME and eight cores beside
 a slice flow on the other seven, passed all 14 steps in 912 s
 (`runs/reports/ci_b37526f.txt`); the top's mutants (901 s) set its wall time.
 The same from commit `e135aad` passed all 16 steps in about 10 minutes
-beside a `make signoff` (`runs/reports/ci_e135aad.txt`).
+beside a `make signoff` (`runs/reports/ci_e135aad.txt`). The same from commit
+`befcedd` passed all 16 steps in about 10.5 minutes on eight cores beside
+the slice flow of a `make signoff` (`runs/reports/ci_befcedd.txt`).
 
 ## Sign-off
 
