@@ -249,6 +249,16 @@ saida_mbt_ECO_SETUP_MARGIN := 50
 # position) in the first iteration, with the ECO's slew repair, and without
 # it ended in a segmentation fault in the same setup repair.
 saida_mbt_ECO_SETUP_ARGS := -skip_buffer_removal
+# The hold repair's extra arguments and cells. Top-19's hold repair, with no
+# setup margin and the HB cells, put HB4xp67 cells (77 ps at SS) on D pins
+# whose long paths it read on estimates, and sign-off read -42.4 ps there
+# (runs/top_backend.rst). '-setup_margin 45' with HB1xp67_ASAP7_75t_L alone
+# keeps its cells off paths with less estimated setup slack than the
+# estimates' error there (top-19's head paths read at least 42 ps better on
+# estimates than extracted) and adds delay in smaller steps; no run has
+# shown it yet, so the defaults keep top-19's settings.
+saida_mbt_ECO_HOLD_ARGS ?=
+saida_mbt_ECO_HOLD_CELLS ?= $(saida_mbt_HOLD_CELLS)
 saida_mbt_ECO_ENV := $(saida_mbt_BACKEND_ENV) MODIFY_LOOP= ECO_RC_TCL=$(TOP_FLOW)/layer_rc.tcl ECO_HALO=0.5 \
   SETUP_MARGIN=$(saida_mbt_ECO_SETUP_MARGIN) SLICE_PIN_HOLD_UNCERTAINTY=$(saida_mbt_SLICE_PIN_HOLD_UNCERTAINTY) \
   SLICE_SETUP_CHECK_DERATE=$(saida_mbt_SLICE_SETUP_CHECK_DERATE) SLICE_HOLD_DERATE=$(saida_mbt_SLICE_HOLD_DERATE) \
@@ -256,11 +266,11 @@ saida_mbt_ECO_ENV := $(saida_mbt_BACKEND_ENV) MODIFY_LOOP= ECO_RC_TCL=$(TOP_FLOW
 $(saida_mbt_OUT)/eco/inputs.sha: FORCE
 	$(call stamp,flow/scripts/eco.tcl flow/scripts/slice_scope.tcl flow/scripts/fill.tcl $(TOP_FLOW)/layer_rc.tcl flow/scripts/open.tcl flow/scripts/checks.tcl \
 	  flow/scripts/corners.tcl flow/scripts/reports.tcl flow/scripts/hold.tcl $(saida_mbt_SDC) $(SLICE_LEF) \
-	  $(SLICE_LIB_SS) $(SLICE_LIB_FF),$(saida_mbt_ECO_ENV) $(saida_mbt_ECO_SETUP_ARGS))
+	  $(SLICE_LIB_SS) $(SLICE_LIB_FF),$(saida_mbt_ECO_ENV) $(saida_mbt_ECO_SETUP_ARGS) $(saida_mbt_ECO_HOLD_ARGS) $(saida_mbt_ECO_HOLD_CELLS))
 
 $(saida_mbt_OUT)/eco/saida_mbt.odb: $(saida_mbt_OUT)/eco/inputs.sha $(saida_mbt_OUT)/final/saida_mbt.odb
 	env $(saida_mbt_ECO_ENV) CORNERS='slow fast' ECO_FROM=final ECO_TO=eco ECO_REPAIR='design setup hold' \
-	  ECO_SETUP_ARGS='$(saida_mbt_ECO_SETUP_ARGS)' \
+	  ECO_SETUP_ARGS='$(saida_mbt_ECO_SETUP_ARGS)' ECO_HOLD_ARGS='$(saida_mbt_ECO_HOLD_ARGS)' HOLD_CELLS='$(saida_mbt_ECO_HOLD_CELLS)' \
 	  $(OPENROAD) $(saida_mbt_OUT)/logs/eco.log flow/scripts/eco.tcl
 
 $(saida_mbt_OUT)/eco/saida_mbt.def $(saida_mbt_OUT)/eco/saida_mbt.spef $(saida_mbt_OUT)/eco/saida_mbt.v: \

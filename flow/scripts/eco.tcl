@@ -1,7 +1,8 @@
 # ECO on a routed database: slew, setup and hold repair with the extracted
 # parasitics, then legal placement, new wires for the nets that changed, and
 # fill. It reads the stage folder ECO_FROM (final by default) and writes
-# ECO_TO (eco), and repairs what ECO_REPAIR lists (design, setup, hold).
+# ECO_TO (eco), and repairs what ECO_REPAIR lists (design, setup, hold);
+# ECO_SETUP_ARGS and ECO_HOLD_ARGS add arguments to the two repairs.
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/reports.tcl
@@ -195,7 +196,7 @@ if {"hold" ni $repairs} {
     set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
   }
   unset_dont_use $::env(HOLD_CELLS)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[setting ECO_HOLD_ARGS ""]
   set_dont_use $::env(HOLD_CELLS)
   if {$divided} {
     unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
