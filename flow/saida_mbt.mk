@@ -254,9 +254,10 @@ saida_mbt_ECO_SETUP_ARGS := -skip_buffer_removal
 # whose long paths it read on estimates, and sign-off read -42.4 ps there
 # (runs/top_backend.rst). '-setup_margin 45' with HB1xp67_ASAP7_75t_L alone
 # keeps its cells off paths with less estimated setup slack than the
-# estimates' error there (top-19's head paths read at least 42 ps better on
-# estimates than extracted) and adds delay in smaller steps; no run has
-# shown it yet, so the defaults keep top-19's settings.
+# estimates' error there (if the repair kept their setup slack at zero or
+# more, top-19's head paths read at least 42 ps better on its estimates than
+# extracted) and adds delay in smaller steps; no run has shown it yet, so
+# the defaults keep top-19's settings.
 saida_mbt_ECO_HOLD_ARGS ?=
 saida_mbt_ECO_HOLD_CELLS ?= $(saida_mbt_HOLD_CELLS)
 saida_mbt_ECO_ENV := $(saida_mbt_BACKEND_ENV) MODIFY_LOOP= ECO_RC_TCL=$(TOP_FLOW)/layer_rc.tcl ECO_HALO=0.5 \
