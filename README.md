@@ -183,6 +183,13 @@ an empty build folder (slice-18 and top-19,
   So the top is not signed off in this release, and `runs/signoff.csv`'s
   top rows, the specification's drop table and the integration notes'
   arrivals and model arcs stay those of release 1.0.
+* Open for the top: keep the ECO's hold cells off the head registers' long
+  paths. `saida_mbt_ECO_HOLD_ARGS` and `saida_mbt_ECO_HOLD_CELLS` (commit
+  `3f68af5`) give the ECO's hold repair a setup margin and smaller delay
+  cells; their defaults keep top-19's settings, and no signed-off run has
+  used them. Delay on the short in-band paths' launch side, or a spine that
+  brings `g_band[1]`'s tap level with `g_band[0]`'s, would not touch the
+  long paths at all; neither was tried.
 * The top's insertion after routing is 592.8 ps at SS (573.4 ps in top-13),
   and the slices' registers stand -27.6 to +27.6 ps from the top's mean
   (top-13: -10.8 to +21.4 ps).
