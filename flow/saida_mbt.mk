@@ -256,11 +256,26 @@ saida_mbt_ECO_SETUP_ARGS := -skip_buffer_removal
 # keeps its cells off paths with less estimated setup slack than the
 # estimates' error there (if the repair kept their setup slack at zero or
 # more, top-19's head paths read at least 42 ps better on its estimates than
-# extracted) and adds delay in smaller steps; no run has shown it yet, so
-# the defaults keep top-19's settings.
-saida_mbt_ECO_HOLD_ARGS ?=
-saida_mbt_ECO_HOLD_CELLS ?= $(saida_mbt_HOLD_CELLS)
+# extracted) and adds delay in smaller steps. An ECO with these settings on
+# top-19's routed database (top-19b) added 1,066 cells, routed with no
+# violation, and sign-off's slack check read hold +2.3 ps and setup -22.5 ps
+# on one endpoint alone, a clock gate's enable (see ECO_WIRE_RC_SCALE).
+saida_mbt_ECO_HOLD_ARGS ?= -setup_margin 45
+saida_mbt_ECO_HOLD_CELLS ?= HB1xp67_ASAP7_75t_L
+# Scale of the signal wire RC behind the ECO's estimates. Repair takes back
+# the moves that do not gain, but the nets they touched keep a placement
+# estimate in place of their extracted parasitics. Top-19b's setup repair
+# ended at +29.4 ps on g_band[4]'s spare clock gate enable, on which it had
+# changed no cell, and the extracted ECO read -22.5 ps there: the enable's
+# net, 44 um from an AOI211x1 across the band, read 7.5 fF of wire on the
+# platform's estimate and 11.0 fF extracted. On a sample of 1 in 15 of
+# top-19b's signal nets with 2 to 12 pins, the extracted wire capacitance
+# over the estimate had a median of 1.26 for nets of 20 to 40 um, 1.28 for
+# 40 to 80 um and 1.31 beyond (0.90 under 5 um, where wire is a small part
+# of the load); the ECO's estimates take 1.3.
+saida_mbt_ECO_WIRE_RC_SCALE := 1.3
 saida_mbt_ECO_ENV := $(saida_mbt_BACKEND_ENV) MODIFY_LOOP= ECO_RC_TCL=$(TOP_FLOW)/layer_rc.tcl ECO_HALO=0.5 \
+  ECO_WIRE_RC_SCALE=$(saida_mbt_ECO_WIRE_RC_SCALE) \
   SETUP_MARGIN=$(saida_mbt_ECO_SETUP_MARGIN) SLICE_PIN_HOLD_UNCERTAINTY=$(saida_mbt_SLICE_PIN_HOLD_UNCERTAINTY) \
   SLICE_SETUP_CHECK_DERATE=$(saida_mbt_SLICE_SETUP_CHECK_DERATE) SLICE_HOLD_DERATE=$(saida_mbt_SLICE_HOLD_DERATE) \
   SDC_EARLY_DERATE=$(saida_mbt_SDC_EARLY_DERATE)

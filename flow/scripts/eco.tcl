@@ -25,6 +25,21 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 check_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
+# A net that repair changes, or on which it tries a move and takes it back,
+# leaves its extracted parasitics for a placement estimate. ECO_WIRE_RC_SCALE
+# scales the platform's signal wire resistance and capacitance for those
+# estimates (flow/saida_mbt.mk gives the measurement behind the top's value).
+set scale [setting ECO_WIRE_RC_SCALE ""]
+if {$scale ne ""} {
+  set input [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set text [read $input]
+  close $input
+  if {![regexp -line {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $text -> r c]} {
+    error "eco: no signal wire RC in the platform's setRC.tcl to scale"
+  }
+  set_wire_rc -signal -resistance [expr {$r * $scale}] -capacitance [expr {$c * $scale}]
+  puts "eco: signal wire RC of the estimates scaled by $scale"
+}
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)
 # the top's repairs of paths into its slices (slice_scope.tcl gives the reason)
