@@ -274,6 +274,14 @@ saida_mbt_ECO_HOLD_CELLS ?= HB1xp67_ASAP7_75t_L
 # 40 to 80 um and 1.31 beyond (0.90 under 5 um, where wire is a small part
 # of the load); the ECO's estimates take 1.3.
 saida_mbt_ECO_WIRE_RC_SCALE := 1.3
+# Before repair, the ECO buffers each clock gate enable with less setup
+# slack than its margin and a slew over 100 ps (ECO_GATE_ENABLE_SLEW in
+# flow/scripts/eco.tcl, left at its default at both levels): top-19c, the
+# ECO with the settings above on top-19's routed database, read -3.9 ps
+# extracted on g_band[4]'s spare gate enable, still behind an AOI211x1 with
+# 11.1 fF of wire and 57 ps of gate setup time. On top-19's routed database
+# it buffers that enable and g_band[1]'s slice buffer spare gate enable;
+# on slice-19's ECO input it buffers none.
 saida_mbt_ECO_ENV := $(saida_mbt_BACKEND_ENV) MODIFY_LOOP= ECO_RC_TCL=$(TOP_FLOW)/layer_rc.tcl ECO_HALO=0.5 \
   ECO_WIRE_RC_SCALE=$(saida_mbt_ECO_WIRE_RC_SCALE) \
   SETUP_MARGIN=$(saida_mbt_ECO_SETUP_MARGIN) SLICE_PIN_HOLD_UNCERTAINTY=$(saida_mbt_SLICE_PIN_HOLD_UNCERTAINTY) \
@@ -316,6 +324,16 @@ $(saida_mbt_OUT)/eco2/saida_mbt.odb: $(saida_mbt_OUT)/eco2/inputs.sha $(saida_mb
 
 $(saida_mbt_OUT)/eco2/saida_mbt.def $(saida_mbt_OUT)/eco2/saida_mbt.spef $(saida_mbt_OUT)/eco2/saida_mbt.v: \
   $(saida_mbt_OUT)/eco2/saida_mbt.odb
+
+# the measurement behind saida_mbt_ECO_WIRE_RC_SCALE, on a routed stage's
+# database and SPEF (CALIBRATE_FROM, eco by default), at the slow corner:
+# flow/scripts/wire_calibration.tcl
+CALIBRATE_FROM ?= eco
+.PHONY: top-wire-calibration
+top-wire-calibration: $(saida_mbt_OUT)/$(CALIBRATE_FROM)/saida_mbt.odb
+	env $(saida_mbt_ECO_ENV) CORNERS=slow CALIBRATE_FROM=$(CALIBRATE_FROM) \
+	  CALIBRATION_OUT=$(saida_mbt_OUT)/reports/wire_calibration_$(CALIBRATE_FROM).tsv \
+	  $(OPENROAD) $(saida_mbt_OUT)/logs/wire_calibration_$(CALIBRATE_FROM).log flow/scripts/wire_calibration.tcl
 
 # stream-out of a stage's database (final or eco) with the slice's layout
 # merged in; until the slice is streamed, its cell stays empty

@@ -2,7 +2,8 @@
 # parasitics, then legal placement, new wires for the nets that changed, and
 # fill. It reads the stage folder ECO_FROM (final by default) and writes
 # ECO_TO (eco), and repairs what ECO_REPAIR lists (design, setup, hold);
-# ECO_SETUP_ARGS and ECO_HOLD_ARGS add arguments to the two repairs.
+# ECO_SETUP_ARGS and ECO_HOLD_ARGS add arguments to the two repairs;
+# ECO_WIRE_RC_SCALE and ECO_GATE_ENABLE_SLEW are described where they act.
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/reports.tcl
@@ -103,6 +104,65 @@ foreach corner $corners {
 }
 set before [report_corners "$stage before repair"]
 puts $before
+
+# A clock gate's enable is checked against the gate's own clock, which
+# arrives ahead of its registers' clocks, and the gate's setup time grows
+# with the enable's slew: 57 ps at 185 ps on ICGx1 at SS. On the extracted
+# parasitics, before repair, every clock gate enable with less setup slack
+# than the ECO's margin and a slew over ECO_GATE_ENABLE_SLEW ps (100 by
+# default; 'none' turns this off) gets a buffer beside its driver,
+# which then drives the enable's wire. Setup repair had left such a wire as
+# it was: in top-19c, g_band[4]'s spare gate enable, 44 um from the
+# AOI211x1 that drives it with 11.1 fF of wire, read -3.9 ps extracted.
+proc buffer_gate_enables {slew_limit margin master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no buffer $master_name for clock gate enables"
+  }
+  set found {}
+  foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+    foreach pin [get_pins -quiet -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] ne "ENA"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slew] || ![string is double -strict $slack]} {
+        error "eco: no slew or slack at [get_full_name $pin] ($slew, $slack)"
+      }
+      if {$slew > $slew_limit && $slack < $margin} {
+        lappend found [list $pin $slew $slack [get_full_name $pin]]
+      }
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach entry $found {
+    lassign $entry pin slew slack name
+    set driver ""
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "eco: the enable $name has no driving cell"
+    }
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -buffer_cell $master_name -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name gate_enable_buffer_$count -net_name gate_enable_buffer_${count}_net
+    puts [format "eco: clock gate enable %s, slew %.1f ps, setup slack %.1f ps: buffered beside %s" \
+      $name $slew $slack [[$driver getInst] getName]]
+    incr count
+  }
+  puts "eco: $count clock gate enables buffered"
+}
+if {[setting ECO_GATE_ENABLE_SLEW 100] ne "none"} {
+  buffer_gate_enables [setting ECO_GATE_ENABLE_SLEW 100] $::env(SETUP_MARGIN) \
+    [setting ECO_GATE_ENABLE_BUFFER BUFx4f_ASAP7_75t_SL]
+}
 
 # A net that repair_design leaves over the slew limit, which it did with
 # the slice's one net of fanout 60 after routing (slice-8), is split: the
