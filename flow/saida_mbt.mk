@@ -267,12 +267,12 @@ saida_mbt_ECO_HOLD_CELLS ?= HB1xp67_ASAP7_75t_L
 # estimate in place of their extracted parasitics. Top-19b's setup repair
 # ended at +29.4 ps on g_band[4]'s spare clock gate enable, on which it had
 # changed no cell, and the extracted ECO read -22.5 ps there: the enable's
-# net, 44 um from an AOI211x1 across the band, read 7.5 fF of wire on the
+# net, 43 um from an AOI211x1 across the band, read 7.5 fF of wire on the
 # platform's estimate and 11.0 fF extracted. On a sample of 1 in 15 of
 # top-19b's signal nets with 2 to 12 pins, the extracted wire capacitance
-# over the estimate had a median of 1.26 for nets of 20 to 40 um, 1.28 for
-# 40 to 80 um and 1.31 beyond (0.90 under 5 um, where wire is a small part
-# of the load); the ECO's estimates take 1.3.
+# over the estimate had a median of 1.26 for nets of 20 to 40 um, 1.29 for
+# 40 to 80 um and 1.32 beyond (0.89 under 5 um, where wire is a small part
+# of the load; make top-wire-calibration); the ECO's estimates take 1.3.
 saida_mbt_ECO_WIRE_RC_SCALE := 1.3
 # Before repair, the ECO buffers each clock gate enable with less setup
 # slack than its margin and a slew over 100 ps (ECO_GATE_ENABLE_SLEW in

@@ -112,7 +112,7 @@ puts $before
 # than the ECO's margin and a slew over ECO_GATE_ENABLE_SLEW ps (100 by
 # default; 'none' turns this off) gets a buffer beside its driver,
 # which then drives the enable's wire. Setup repair had left such a wire as
-# it was: in top-19c, g_band[4]'s spare gate enable, 44 um from the
+# it was: in top-19c, g_band[4]'s spare gate enable, 43 um from the
 # AOI211x1 that drives it with 11.1 fF of wire, read -3.9 ps extracted.
 proc buffer_gate_enables {slew_limit margin master_name} {
   set block [ord::get_db_block]

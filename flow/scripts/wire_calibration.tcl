@@ -23,7 +23,7 @@ proc wire_cap {name} {
   utl::teeStringBegin
   report_net -corner $::corner -digits 4 $name
   set text [utl::teeStringEnd]
-  if {![regexp {Wire capacitance: ([-+0-9.e]+)(?:-([-+0-9.e]+))?} $text -> low high]} {
+  if {![regexp {Wire capacitance: (-?[0-9.]+(?:e[-+]?[0-9]+)?)(?:-(-?[0-9.]+(?:e[-+]?[0-9]+)?))?} $text -> low high]} {
     error "wire_calibration: no wire capacitance for $name in:\n$text"
   }
   return [expr {$high eq "" ? $low : $high}]
@@ -31,34 +31,36 @@ proc wire_cap {name} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+proc half_perimeter {net} {
+  set box [$net getTermBBox]
+  return [expr {double([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / $::dbu}]
+}
 set sample {}
 set count 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+foreach net [get_nets *] {
+  set db_net [sta::sta_to_db_net $net]
+  if {$db_net eq "NULL" || [$db_net isSpecial] || [$db_net getSigType] ne "SIGNAL"} {
     continue
   }
-  set pins [$net getITermCount]
-  if {$pins < 2 || $pins > 12 || [$net getBTermCount] > 0} {
+  set pins [$db_net getITermCount]
+  if {$pins < 2 || $pins > 12 || [$db_net getBTermCount] > 0} {
     continue
   }
   incr count
   if {$count % $every} {
     continue
   }
-  set box [$net getTermBBox]
-  set length [expr {double([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / $dbu}]
-  lappend sample [list [$net getName] $length [wire_cap [$net getName]]]
+  set name [get_full_name $net]
+  lappend sample [list $name [half_perimeter $db_net] [wire_cap $name]]
 }
 set named {}
 if {[info exists ::env(CALIBRATE_NETS)]} {
   foreach name $::env(CALIBRATE_NETS) {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
+    set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $net] != 1} {
       error "wire_calibration: no net $name"
     }
-    set box [$net getTermBBox]
-    set length [expr {double([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / $dbu}]
-    lappend named [list $name $length [wire_cap $name]]
+    lappend named [list $name [half_perimeter [sta::sta_to_db_net $net]] [wire_cap $name]]
   }
 }
 estimate_parasitics -placement
