@@ -177,7 +177,7 @@ in the specification (Clock distribution). The slices and ``cfg_clk`` are
 balanced against the top's registers at SS, and two buffers ahead of every
 tap bring the top's registers level with the slices'.
 
-.. list-table:: Clock insertion delay from the ``core_clk`` pin at SS (top-20, the release 1.1 top, whose tree and routes repeat top-19's)
+.. list-table:: Clock insertion delay from the ``core_clk`` pin at SS (top-20, the release 1.1 top)
    :header-rows: 1
 
    * - Stage
@@ -189,13 +189,13 @@ tap bring the top's registers level with the slices'.
      - 326.1 to 353.1
      - -13.4 to +13.6
    * - at global route
-     - 604.7 / 631.0 / 693.0
-     - 355.8 to 389.3
-     - -25.1 to +8.5
+     - 609.3 / 640.3 / 710.4
+     - 353.6 to 408.3
+     - -36.5 to +18.1
    * - after detailed route, extracted
-     - 563.5 / 592.8 / 673.6
-     - 315.0 to 370.3
-     - -27.6 to +27.6
+     - 572.4 / 602.4 / 682.9
+     - 325.9 to 387.6
+     - -26.4 to +35.4
 
 These are the flow's figures, read after the clock tree with estimated
 wires, at global route, and on the routed database with the flow's
@@ -238,9 +238,9 @@ pulses on each core cycle and ``cfg_phase`` stays high. With ``test_mode``
 high, the gate passes all pulses and ``cfg_clk`` is ``core_clk``
 undivided.
 
-In top-20 the mean clock arrival of the ``cfg_clk`` registers came 12.6 ps
+In top-20 the mean clock arrival of the ``cfg_clk`` registers came 14.0 ps
 before that of the ``core_clk`` registers at SS once routed and extracted
-(580.2 against 592.8 ps), and 4.1 ps after it at FF in the hold stage
+(588.4 against 602.4 ps), and 4.1 ps after it at FF in the hold stage
 (381.2 against 377.1 ps). The AXI4-Lite budgets count from
 the mean of the ``cfg_clk`` registers.
 

@@ -490,6 +490,42 @@ and macros over the core).
      - 0
      - 0 (sign-off drc)
      -
+   * - top-19b
+     - ``3f68af5``, ECO on top-19's routed database, hold repair at a 45 ps setup margin with HB1xp67
+     - ECO, sign-off slack check only
+     - -22.5 (sign-off)
+     - -22.5 (sign-off)
+     - +2.3 (sign-off, FF)
+     - 0
+     - 0 (detailed route)
+     -
+   * - top-19c
+     - ``3812478``, ECO on top-19's routed database, estimates scaled by 1.3
+     - ECO (flow's extraction; not signed off)
+     - -3.9 (flow)
+     - -3.9 (flow)
+     -
+     - 0
+     - 0 (detailed route)
+     -
+   * - slice-19
+     - ``3812478``, ``make signoff`` from an empty build folder
+     - synthesis to ECO, GDS, views, whole sign-off: SIGNOFF PASS, 29 checks
+     - +13.8 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 52.80%
+   * - top-20
+     - TOP20_COMMIT
+     - TOP20_STAGE
+     - TOP20_WNS
+     - TOP20_TNS
+     - TOP20_HOLD
+     - 0
+     - TOP20_DRC
+     -
    * - area-13
      - ``e135aad`` with the change: placement density 0.70
      - clock tree, from slice-15's floorplan
