@@ -177,7 +177,7 @@ in the specification (Clock distribution). The slices and ``cfg_clk`` are
 balanced against the top's registers at SS, and two buffers ahead of every
 tap bring the top's registers level with the slices'.
 
-.. list-table:: Clock insertion delay from the ``core_clk`` pin at SS (top-20, the release 1.1 top)
+.. list-table:: Clock insertion delay from the ``core_clk`` pin at SS (top-13, whose tree, hold stage and routes top-14 and top-16 carry on)
    :header-rows: 1
 
    * - Stage
@@ -185,17 +185,17 @@ tap bring the top's registers level with the slices'.
      - slice ``core_clk`` pins (ps)
      - slice registers against the top's mean (ps)
    * - after the clock tree
-     - 577.1 / 589.7 / 654.1
-     - 326.1 to 353.1
-     - -13.4 to +13.6
+     - 531.6 / 545.6 / 600.3
+     - 325.5 to 333.4
+     - +4.5 to +12.4
    * - at global route
-     - 609.3 / 640.3 / 710.4
-     - 353.6 to 408.3
-     - -36.5 to +18.1
+     - 558.5 / 585.1 / 637.4
+     - 343.8 to 364.2
+     - -16.7 to +3.7
    * - after detailed route, extracted
-     - 572.4 / 602.4 / 682.9
-     - 325.9 to 387.6
-     - -26.4 to +35.4
+     - 539.8 / 573.4 / 650.9
+     - 338.0 to 370.2
+     - -10.8 to +21.4
 
 These are the flow's figures, read after the clock tree with estimated
 wires, at global route, and on the routed database with the flow's
@@ -203,9 +203,9 @@ extraction. They were taken at SS with the functional constraints, so they
 include the driving cell on the clock port. The flow takes a slice's
 registers to see the arrival at the slice's pin plus the slice's own
 insertion delay, the maximum rise clock tree path of the slice's SS Liberty
-model (250.2 ps). The slice's Liberty models (slice-19, equal to slice-17's and slice-18's)
-give its clock tree path as 155.2 to 265.0 ps at SS, 113.9 to 190.6 ps at TT
-and 90.1 to 149.5 ps at FF (minimum to maximum, rise and fall).
+model (224.6 ps). The slice's Liberty models (slice-15, equal to slice-13's and slice-14's)
+give its clock tree path as 140.5 to 234.3 ps at SS, 106.5 to 177.7 ps at TT
+and 88.1 to 147.2 ps at FF (minimum to maximum, rise and fall).
 
 The insertion delays that the timing views carry are read on the routed
 database with extracted parasitics, one corner a session, with the
@@ -238,10 +238,10 @@ pulses on each core cycle and ``cfg_phase`` stays high. With ``test_mode``
 high, the gate passes all pulses and ``cfg_clk`` is ``core_clk``
 undivided.
 
-In top-20 the mean clock arrival of the ``cfg_clk`` registers came 14.0 ps
-before that of the ``core_clk`` registers at SS once routed and extracted
-(588.4 against 602.4 ps), and 4.1 ps after it at FF in the hold stage
-(381.2 against 377.1 ps). The AXI4-Lite budgets count from
+In top-13 the mean clock arrival of the ``cfg_clk`` registers came 7.1 ps
+after that of the ``core_clk`` registers at SS once routed and extracted
+(580.5 against 573.4 ps), and 21.3 ps after it at FF in the hold stage
+(371.7 against 350.4 ps). The AXI4-Lite budgets count from
 the mean of the ``cfg_clk`` registers.
 
 Resets

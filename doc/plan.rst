@@ -1035,16 +1035,16 @@ All are estimates, because the macro has only a typical model.
      - top-14
    * - slice
      - VDD
-     - 2.12 mV, 0.34%
-     - 2.65 mV, 0.42%
+     - 2.99 mV, 0.47%
+     - 3.74 mV, 0.59%
      - 0.75%
-     - slice-19
+     - slice-14
    * - slice
      - VSS
-     - 2.24 mV, 0.36%
-     - 2.80 mV, 0.44%
+     - 2.15 mV, 0.34%
+     - 2.69 mV, 0.43%
      - 0.75%
-     - slice-19
+     - slice-14
    * - both
      - VDD
      - 12.60 mV, 2.00%

@@ -509,7 +509,7 @@ and macros over the core).
      - 0 (detailed route)
      -
    * - slice-19
-     - ``3812478``, ``make signoff`` from an empty build folder
+     - ``3812478``, ``make signoff`` from an empty build folder (slice-18's figures)
      - synthesis to ECO, GDS, views, whole sign-off: SIGNOFF PASS, 29 checks
      - +13.8 (sign-off)
      - 0
@@ -518,13 +518,13 @@ and macros over the core).
      - 0 (sign-off drc)
      - 52.80%
    * - top-20
-     - TOP20_COMMIT
-     - TOP20_STAGE
-     - TOP20_WNS
-     - TOP20_TNS
-     - TOP20_HOLD
+     - ``3812478``, moved to ``23fe953`` before its ECO, on slice-19's views, in the same ``make signoff``
+     - synthesis to ECO and GDS, whole sign-off: SIGNOFF FAIL on electrical (45 slew pins, 324.3 against 320 ps)
+     - +37.6 (sign-off)
      - 0
-     - TOP20_DRC
+     - +3.8 (sign-off)
+     - 0
+     - 0 (detailed route)
      -
    * - area-13
      - ``e135aad`` with the change: placement density 0.70
@@ -608,6 +608,14 @@ Records:
 * ``reports/top-19_slack.txt``: the slack check on top-19's
   routed database before its ECO, and the hold paths at FF into
   ``g_band[1]``'s head registers on its ECO database
+* ``reports/top-19b_eco.txt``, ``reports/top-19c_eco.txt``: the two ECO
+  trials on top-19's routed database (hold repair settings; estimate scale),
+  the wire calibration on top-19b and the enable buffer's first session
+* ``reports/ci_67df332.txt``: ``.ci/run`` from a clean worktree of commit
+  ``67df332`` with an empty HOME on five cores: 16 steps passed, 14 minutes
+* ``reports/make_signoff_3812478.txt``: ``make signoff`` from a clean
+  checkout of ``3812478`` with an empty build folder, moved to ``23fe953``
+  and ``fad0630`` on the way (slice-19, top-20)
 * ``reports/make_signoff_8c84427.txt``: ``make signoff`` from a clean
   checkout of commit ``8c84427`` with an empty build folder (slice-15,
   top-16), 4 hours 1 minute: step and tool times, both sign-off verdicts,

@@ -104,9 +104,8 @@ Open:
   worst paths about 40 ps better than their extracted wires (top-12b).
 * The top's insertion delay at SS is 572 ps, over the aim of half the
   period: a slice's pin is about 640 um of wire from the clock pin.
-* `runs/signoff.csv` holds top-12's figures and, since release 1.1's
-  slice, slice-17's; release 1.0's record check had passed top-16 and
-  slice-15 against top-12's and slice-13's within 2%.
+* `runs/signoff.csv` holds top-20's figures (recorded from its ECO database
+  in release 1.1's run) and slice-17's, which slice-19 repeats.
 
 ## Release 1.0
 
@@ -133,66 +132,64 @@ Release 1.1 recovers slice area with both levels signed off; nothing else
 changes in it. Its slice is that of commit `45d2fee`: the clock tree on
 BUFx8 at the root and the leaves, a fanout limit of 32, and hold repair with
 delay cells after the ECO's swaps; the targets check holds the routed slice
-to at most 52.0% (`runs/slice_area.rst`). Commit `befcedd` runs the top
-ECO's setup repair without buffer removal, which had stopped top-18's ECO.
+to at most 52.0% (`runs/slice_area.rst`). The top's ECO changed on the way
+(`runs/top_backend.rst`): setup repair without buffer removal (`befcedd`);
+the hold repair at a 45 ps setup margin with HB1xp67 cells, and the
+estimates of the nets that repair touches scaled by 1.3 to match the
+extraction (`3812478`, from the calibration of `make top-wire-calibration`);
+and a buffer on clock gate enables with a slow edge and little setup slack
+(`67df332`).
 
-The last run is one `make signoff` from a clean checkout of `befcedd` with
-an empty build folder (slice-18 and top-19,
-`runs/reports/make_signoff_befcedd.txt`):
+The last run is one `make signoff` started from a clean checkout of
+`3812478` with an empty build folder (slice-19 and top-20). The worktree
+moved to `23fe953` before the top's ECO (the enable buffer and comments),
+and the script was stopped for 30 minutes after the top's flow while the
+top's rows of `runs/signoff.csv` were recorded from top-20's database
+(`fad0630`), so it is not one run of one commit
+(`runs/reports/make_signoff_3812478.txt`):
 
 | Level | Verdict | Setup / hold (sign-off) | Run |
 |---|---|---|---|
-| `saida_slice` | SIGNOFF PASS, 29 checks, record included | +13.8 ps at SS / +5.5 ps at FF | slice-18 |
-| `saida_mbt` | SIGNOFF FAIL on slack and record, 28 checks pass | -42.4 ps at SS on 21 endpoints / +3.0 ps at FF | top-19 |
+| `saida_slice` | SIGNOFF PASS, 29 checks, record included | +13.8 ps at SS / +5.5 ps at FF | slice-19 (slice-18's figures) |
+| `saida_mbt` | SIGNOFF FAIL on electrical, 29 checks pass, record and drc included | +37.6 ps at SS / +3.8 ps at FF | top-20 |
 
-* The project's checks in the same run (4 hours 50 minutes): the reset
-  four-state simulation and the scan shift (8 chains) pass; flat timing
-  fails at SS in functional mode on the same setup miss (-42.4 ps) and
-  passes at TT and FF and in shift mode; the targets check fails on the
-  slice's utilization alone (drop 1.49% top + 0.36% slice = 1.85%, 2.31%
-  at 1.25 times; SLVT 1.7%).
-* Slice-18 repeats slice-17 figure for figure: 27.94 mW, drop 0.34% on VDD
-  and 0.36% on VSS, clock slew 33.1 ps, 5,129.6 um2 of cells
-  (`runs/reports/slice-18_signoff.txt`). Against release 1.0's slice it gave
-  up 16.4 ps of setup at SS and gained 4.5 ps of hold at FF.
-* Utilization 52.80% on the routed ECO database (53.69% in release 1.0),
-  above the 52.0% ceiling by 0.80 points (114 um2), so the targets check
-  fails on it. Thirteen runs at the tree stage (area-1 to area-13) tried the
-  tree's buffers, the placer's repair, the fanout limit, the hold cells, the
-  sink clusters, synthesis and placement density. What remains is 163 um2
-  of placement buffers for the library's slew limit, 67 um2 of hold cells
-  (345 on scan hops between leaf clock nets, 244 on input ports), 142 um2
-  of clock tree and 36 um2 of fanout splits; a change of the logic or of
-  the scan order across leaf clock nets was not tried
-  (`runs/slice_area.rst`). By class, release 1.0 against release 1.1 at the
-  routed ECO database: clock tree 210.7 / 141.9 um2, hold cells 99.3 / 67.2,
-  fanout buffers 61.9 / 35.9, placement buffers 163.0 / 163.3, logic
+* Top-20 fails on slew: 45 scan enable pins of `u_ts_pipe` at 324.3 ps
+  against 320 ps at SS, driven by `hold17417`, a hold-stage cell that the
+  ECO's hold repair resized to a `BUFx2` after the ECO's slew repair had
+  run. Nothing repairs slew after the hold repair; that is the open item
+  for the top. Its slack, clocks, power, IR, lvs, equivalence and the
+  function checks pass (setup +37.6 / +149.4 / +205.2 ps and hold +18.0 / +12.7 / +3.8 ps at SS / TT / FF; port register skew 25.9 ps; clock slew 50.1 ps; 236.4 mW; drop 1.49% on VDD and 0.88% on VSS).
+* Top-19 (`befcedd`) had failed on setup (-42.4 ps): hold cells of the
+  largest size on `g_band[1]`'s head registers, and a clock gate enable
+  that the setup repair read 52 ps better on estimates than extracted,
+  because a net that a rolled-back move touched keeps an estimate. Top-19b
+  and top-19c, ECO trials on top-19's routed database, showed the hold
+  settings and the estimate scale; top-20's slack passes with both and the
+  enable buffer.
+* The project's checks in the same run: the reset four-state simulation and the scan shift (8 chains) pass, and flat timing passes in functional mode at SS, TT and FF; its shift-mode result, the targets check and the area by class were still running when this was written, and stand in `runs/reports/make_signoff_3812478.txt` only if they landed there.
+* Slice utilization 52.80% on the routed ECO database (53.69% in release
+  1.0), above the 52.0% ceiling by 0.80 points (114 um2), so the targets
+  check fails on it. Thirteen runs at the tree stage (area-1 to area-13)
+  tried the tree's buffers, the placer's repair, the fanout limit, the hold
+  cells, the sink clusters, synthesis and placement density. What remains
+  is 163 um2 of placement buffers for the library's slew limit, 67 um2 of
+  hold cells (345 on scan hops between leaf clock nets, 244 on input
+  ports), 142 um2 of clock tree and 36 um2 of fanout splits; a change of
+  the logic or of the scan order across leaf clock nets was not tried
+  (`runs/slice_area.rst`). By class, release 1.0 against release 1.1 at
+  the routed ECO database: clock tree 210.7 / 141.9 um2, hold cells 99.3 /
+  67.2, fanout buffers 61.9 / 35.9, placement buffers 163.0 / 163.3, logic
   2,574.7 / 2,574.5, sequential cells and clock gates 2,099.9 / 2,099.8.
-* Top-19's ECO ran its setup repair through (-34.6 ps extracted before it,
-  +29.4 ps on estimates after it), then its hold repair put 877 delay cells,
-  865 of them HB4xp67 (77 ps at SS), on hold misses of the routed database
-  (-19.4 ps at FF on 111 endpoints, the worst into `g_band[1]`'s merge
-  node head registers). Nineteen of them sit on the D pins of `g_band[1]`'s head
-  registers, whose long paths from `g_band[0]` have 59 ps of clock skew
-  against them, and sign-off reads setup -42.4 ps there (20 of its 21
-  failing endpoints; the 21st, -24.7 ps, is a clock gate enable that the
-  setup repair left last, at +29.4 ps on estimates); hold passes at
-  every corner. The hold repair ran with no setup margin, on estimated
-  parasitics for the nets it changed, and chose the largest delay cell
-  (`runs/top_backend.rst`, `runs/reports/top-19_slack.txt`).
-  So the top is not signed off in this release, and `runs/signoff.csv`'s
-  top rows, the specification's drop table and the integration notes'
-  arrivals and model arcs stay those of release 1.0.
-* Open for the top: keep the ECO's hold cells off the head registers' long
-  paths. `saida_mbt_ECO_HOLD_ARGS` and `saida_mbt_ECO_HOLD_CELLS` (commit
-  `3f68af5`) give the ECO's hold repair a setup margin and smaller delay
-  cells; their defaults keep top-19's settings, and no signed-off run has
-  used them. Delay on the short in-band paths' launch side, or a spine that
-  brings `g_band[1]`'s tap level with `g_band[0]`'s, would not touch the
-  long paths at all; neither was tried.
-* The top's insertion after routing is 592.8 ps at SS (573.4 ps in top-13),
-  and the slices' registers stand -27.6 to +27.6 ps from the top's mean
-  (top-13: -10.8 to +21.4 ps).
+  Against release 1.0's slice, slice-19 gives up 16.4 ps of setup at SS and
+  gains 4.5 ps of hold at FF.
+* The top is not signed off in this release, so the specification's drop
+  table and the integration notes' arrivals and model arcs stay those of
+  release 1.0. Top-20's hand-off views were built and checked (`make
+  handoff`, run with the ECO databases held as they were): the clock to
+  `m_axis_tvalid` is 831.3 / 638.5 / 528.5 ps at SS / TT / FF.
+* The top's tree stage does not repeat bit for bit between runs at the same
+  thread count: top-20's differs from top-19's by 0.3 ps of hold total, and
+  its routed setup before the ECO by 11 ps.
 
 ## Building
 
