@@ -166,7 +166,11 @@ top's rows of `runs/signoff.csv` were recorded from top-20's database
   and top-19c, ECO trials on top-19's routed database, showed the hold
   settings and the estimate scale; top-20's slack passes with both and the
   enable buffer.
-* The project's checks in the same run: the reset four-state simulation and the scan shift (8 chains) pass, and flat timing passes in functional mode at SS, TT and FF; its shift-mode result, the targets check and the area by class were still running when this was written, and stand in `runs/reports/make_signoff_3812478.txt` only if they landed there.
+* The project's checks in the same run: the reset four-state simulation and
+  the scan shift (8 chains) pass, flat timing passes in both modes at every
+  corner, and the targets check fails on the slice's utilization alone
+  (`runs/reports/make_signoff_3812478.txt`); the run ended 8 passed, 2
+  failed (top sign-off, targets).
 * Slice utilization 52.80% on the routed ECO database (53.69% in release
   1.0), above the 52.0% ceiling by 0.80 points (114 um2), so the targets
   check fails on it. Thirteen runs at the tree stage (area-1 to area-13)
