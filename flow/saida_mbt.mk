@@ -282,8 +282,14 @@ saida_mbt_ECO_WIRE_RC_SCALE := 1.3
 # 11.1 fF of wire and 57 ps of gate setup time. On top-19's routed database
 # it buffers that enable and g_band[1]'s slice buffer spare gate enable;
 # on slice-19's ECO input it buffers none.
+# The hold repair resizes drivers after the slew repair: in top-20 it made a
+# hold-stage cell that drives 44 u_ts_pipe scan enable pins a BUFx2, and
+# sign-off read those pins at 324.3 ps against the 320 ps limit at SS. The
+# top's ECO repairs slew once more after hold (ECO_SLEW_AFTER_HOLD in
+# flow/scripts/eco.tcl); the slice's ECO leaves it off.
+saida_mbt_ECO_SLEW_AFTER_HOLD := 1
 saida_mbt_ECO_ENV := $(saida_mbt_BACKEND_ENV) MODIFY_LOOP= ECO_RC_TCL=$(TOP_FLOW)/layer_rc.tcl ECO_HALO=0.5 \
-  ECO_WIRE_RC_SCALE=$(saida_mbt_ECO_WIRE_RC_SCALE) \
+  ECO_WIRE_RC_SCALE=$(saida_mbt_ECO_WIRE_RC_SCALE) ECO_SLEW_AFTER_HOLD=$(saida_mbt_ECO_SLEW_AFTER_HOLD) \
   SETUP_MARGIN=$(saida_mbt_ECO_SETUP_MARGIN) SLICE_PIN_HOLD_UNCERTAINTY=$(saida_mbt_SLICE_PIN_HOLD_UNCERTAINTY) \
   SLICE_SETUP_CHECK_DERATE=$(saida_mbt_SLICE_SETUP_CHECK_DERATE) SLICE_HOLD_DERATE=$(saida_mbt_SLICE_HOLD_DERATE) \
   SDC_EARLY_DERATE=$(saida_mbt_SDC_EARLY_DERATE)

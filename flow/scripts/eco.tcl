@@ -273,6 +273,18 @@ if {"hold" ni $repairs} {
   unset_dont_use $::env(HOLD_CELLS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[setting ECO_HOLD_ARGS ""]
   set_dont_use $::env(HOLD_CELLS)
+  # Hold repair resizes drivers after the slew repair above has run. With
+  # ECO_SLEW_AFTER_HOLD at 1, slew is repaired once more, with the test
+  # ports still free, so that their nets are repaired too.
+  if {"design" in $repairs && [setting ECO_SLEW_AFTER_HOLD 0]} {
+    set margin [setting SLEW_MARGIN 0]
+    repair_design -slew_margin $margin -cap_margin $margin
+    set split 0
+    foreach net [slew_violators] {
+      incr split [split_net $net]
+    }
+    puts "eco: $split nets over the slew limit split after hold repair"
+  }
   if {$divided} {
     unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
     unset_path_exceptions -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
