@@ -269,6 +269,14 @@ xcheck:
 xcheck-bad:
 	scripts/xcheck.sh $(BUILD)/xcheck_bad tests/cases/xcheck_unreset_valid.sv
 
+# The release order of cfg_rst_n's two synchronizers needs a forced first
+# stage, which the sign-off bench may not use, so this bench runs here.
+.PHONY: check-reset-release check-reset-release-bad
+check-reset-release:
+	scripts/reset_release.sh $(BUILD)/reset_release
+check-reset-release-bad:
+	scripts/reset_release.sh $(BUILD)/reset_release_bad tests/cases/axil_regs_unmasked_accept.patch
+
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
 # scan shift through every chain of the slice and of the whole engine

@@ -131,9 +131,11 @@ from a reading of the interface against the RTL.
        write enable while some row bits reset, and write its word into another
        queue's row, whose profile the rewrite then keeps.
      - serious
-     - The asynchronous output only masks the ready and valid outputs. The
-       synchronous resets come from a second synchronizer that also asserts
-       on a clock edge.
+     - The asynchronous output masks the ready and valid outputs, and reaches
+       no other register than those that take the handshakes the masked
+       outputs show (the AXI4-Lite held flags and the export's beat flag).
+       The synchronous resets come from a second synchronizer that also
+       asserts on a clock edge.
      - ``test=core_reset`` (reset at several offsets before an edge)
    * - 17
      - A burst starts at time 0 and its queue gets no sample until
@@ -245,12 +247,15 @@ from a reading of the interface against the RTL.
        ``ack_rdata``, ``core_ready``, ``records_exported`` and
        ``core_in_reset``).
      - minor
-     - The divider takes its hold from ``cfg_in_reset`` and ``core_run``,
-       which moves the full-rate ``cfg_clk`` by one core cycle and leaves the
-       reset bounds as they are. The plan gives the copies' reason as a short
-       setup path whose hold delay no ``core_clk`` path shares, and places the
-       hold delay of the 68 bits on their branches into the ``cfg_clk``
-       registers. The copy of ``cfg_run`` stands in the reset controller,
+     - The divider keeps ``cfg_run`` itself as its hold, with ``core_run``,
+       and the plan names it as the one ``core_clk`` path that reads a
+       ``cfg_clk`` register without a copy. Through a copy the hold would end
+       one core cycle after the configuration domain leaves reset, and the
+       gate would pass one more pulse, so the first ``cfg_clk`` cycle would
+       last 909 ps. The plan gives the copies' reason as a short setup path
+       whose hold delay no ``core_clk`` path shares, and places the hold delay
+       of the 68 bits on their branches into the ``cfg_clk`` registers. The
+       copy of ``cfg_run`` for the bridge stands in the reset controller,
        and the other 659 copies are the bridge's input registers.
      - the top's hold at the fast corner on the crossings in both directions,
        ``test=power_on``

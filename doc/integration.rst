@@ -233,8 +233,10 @@ AXI4-Lite ports are timed on ``cfg_clk``, and the chip takes their phase
 from ``cfg_phase``, a ``core_clk`` output that is high in the core cycle
 that ends at a ``cfg_clk`` rising edge. The chip's AXI4-Lite master runs on
 ``core_clk`` and samples and drives ``s_axil_*`` only at the end of a cycle
-in which ``cfg_phase`` is high. While both domains are in reset, ``cfg_clk``
-pulses on each core cycle and ``cfg_phase`` stays high. With ``test_mode``
+in which ``cfg_phase`` is high. While both domains are in reset, from the
+core edge that the interface document gives (Clocks and resets) until either
+domain leaves reset, ``cfg_clk`` pulses on each core cycle and ``cfg_phase``
+stays high. With ``test_mode``
 high, the gate passes all pulses and ``cfg_clk`` is ``core_clk``
 undivided.
 

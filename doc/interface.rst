@@ -13,8 +13,11 @@ gating every other pulse of ``core_clk``, so its rising edges fall on every
 other rising edge of ``core_clk``. ``cfg_phase`` is a ``core_clk`` output that
 is high in the core cycle that ends at a ``cfg_clk`` rising edge. While both
 domains are in reset ``cfg_clk`` pulses on every core cycle and ``cfg_phase``
-stays high. The AXI4-Lite
-master samples and drives the ``s_axil_*`` signals on those edges.
+stays high, from the sixth core edge after the later of the two inputs falls
+at the latest (counting a synchronizer that takes its input an edge late).
+Every other edge resumes at the edge at which either domain leaves reset. The
+AXI4-Lite master samples and drives the ``s_axil_*`` signals on the
+``cfg_clk`` edges.
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each domain
 is reset while its input is low and for two edges of its clock after the input
@@ -36,8 +39,9 @@ at least 11 core cycles.
        slices rewrite their banks, the profile table is sent to every slice
        again, and then ``smp_ready`` rises (at most 200 core cycles after
        the reset ends).
-     - Not disturbed. An operation that needs the core domain and is in flight
-       ends with SLVERR. New ones wait until ``STATUS`` bit 0 is set again.
+     - Not disturbed. An operation that needs the core domain ends with
+       SLVERR or waits until ``STATUS`` bit 0 is set again, by the edge at
+       which the reset clears (Register operations).
    * - ``cfg_rst_n`` alone
      - Not disturbed. Sample processing and export go on.
      - The AXI4-Lite slave returns to idle and gives no response for an
@@ -48,8 +52,9 @@ at least 11 core cycles.
      - As for a cfg reset alone, and the profile table returns to its reset
        values.
 
-Overlapping resets act as a reset of both domains when they meet three
-bounds:
+Two resets overlap when one input falls while the other domain is in reset,
+its input low or within two edges of its clock after it rose. Overlapping
+resets act as a reset of both domains when they meet three bounds:
 
 * ``core_rst_n`` is low for at least 9 core cycles,
 * ``cfg_rst_n`` falls at least 11 core cycles before ``core_rst_n`` rises,
@@ -65,7 +70,9 @@ and ``m_axis_tvalid`` in the core domain, and ``s_axil_awready``,
 ``s_axil_rvalid`` in the configuration domain. They fall as soon as the reset
 input falls, before any clock edge. In the first ``cfg_clk`` cycle after the
 configuration domain leaves reset, ``s_axil_awready``, ``s_axil_wready`` and
-``s_axil_arready`` are high, so a transfer offered then is accepted.
+``s_axil_arready`` are high, so a transfer offered then is accepted. They rise
+one ``cfg_clk`` cycle later when the synchronizer of the masks takes the input
+an edge late, and the slave takes no transfer before they rise.
 
 Ports
 -----
@@ -224,6 +231,7 @@ sample has a depth at or below the end threshold. Then one record is exported.
 Samples for the same queue in the same cycle are merged into one update that
 acts as two samples applied in turn: first a sample with the largest depth of
 the group, then one with the depth of the group's last sample in lane order.
+The update ends at most one burst and starts none after ending one.
 An excursion above the start threshold inside one cycle therefore starts a
 burst, and a dip to the end threshold that recovers inside one cycle does not
 end one. A burst that starts and ends in one update is reported with duration
@@ -257,7 +265,8 @@ the update's bank cycle. The order of priority is:
 #. the new updates of the cycle.
 
 Each new update that the bank does not take is appended to its buffer, which
-holds ``COLLISION_DEPTH`` = 2 updates. An update that finds the buffer full is
+holds ``COLLISION_DEPTH`` = 2 updates. An update that finds the buffer full,
+after the oldest update that the bank takes in that cycle has left it, is
 dropped with all of its samples and counted in ``UPDATES_DROPPED``. A
 ``QUEUE_PROFILE`` operation or a sweep therefore takes a bank cycle from the
 updates and can make one of them wait or be dropped. Updates to one queue are
@@ -289,7 +298,8 @@ those of earlier cycles first. The record queue holds two records for each
 bank, from at most eight different cycles, and keeps them while the FIFO is
 full. A burst end that finds no room there is dropped and counted in
 ``RECORDS_DROPPED``. It is also counted in the ``lost`` field of the first
-record that the slice writes into its FIFO in a later cycle. A stalled export
+record that the slice writes into its FIFO at or after the third edge after
+the end's bank cycle ends. A stalled export
 (``m_axis_tready`` low) holds records back in the merge chain, then in the
 FIFOs and then in the record queues, and never stops the sample lanes.
 
@@ -360,7 +370,8 @@ back for the read's response. A read taken with a write of the same register
 returns the value after the write.
 
 A write takes effect only with ``s_axil_wstrb`` = ``1111``. Any other strobe
-gives SLVERR and changes nothing. Unmapped or unaligned addresses and writes to
+gives SLVERR one ``cfg_clk`` cycle after the handshake, takes no bank cycle and
+changes nothing. Unmapped or unaligned addresses and writes to
 read-only registers give SLVERR, and every read answered with SLVERR returns 0.
 Responses are OKAY (0) or SLVERR (2).
 
@@ -443,7 +454,8 @@ response handshake. In the tables ``S`` is that edge, ``S+m`` is the
 ``core_clk`` edge ``m`` core cycles later, and ``k`` is the slice that the
 operation addresses. The value of a register at an edge is the value that it
 holds in the core cycle ending at that edge. The times of the last three rows
-hold while ``STATUS`` bit 0 stays set.
+hold while ``STATUS`` bit 0 stays set and no operation that a configuration
+reset dropped is still in the core domain.
 
 .. list-table:: When an operation acts
    :header-rows: 1
@@ -483,23 +495,30 @@ hold while ``STATUS`` bit 0 stays set.
      - records of the beats transferred at ``T-2`` and earlier
 
 A profile write is answered when every slice holds the new value. The core
-domain takes it at ``S+4``. A write taken while the core domain is in reset,
-from the fourth core edge after ``core_rst_n`` falls to the third after it
-rises (each one edge later when its synchronizer takes the input late), is
-answered OKAY at once, because the whole table is sent to the slices again
-before ``STATUS`` bit 0 is set. A write taken after that and before ``STATUS``
-bit 0 is set is sent again after the table and answered when all slices hold
-it. It delays ``smp_ready`` by at most 11 core cycles.
+domain takes it at ``S+4``. A write whose ``S+4`` comes while the core domain
+is in reset, from the fourth core edge after ``core_rst_n`` falls to the third
+after it rises (each one edge later when its synchronizer takes the input
+late), is answered OKAY 4 ``cfg_clk`` cycles after its handshake, because the
+whole table is sent to the slices again before ``STATUS`` bit 0 is set. A
+write whose ``S+4`` comes after that and before ``STATUS`` bit 0 is set is
+sent again after the table and answered when all slices hold it. It delays
+``smp_ready`` by at most 11 core cycles.
 
 A core reset clears ``STATUS`` bit 0 and ``RECORDS_EXPORTED`` at the fourth
 core edge after ``core_rst_n`` falls (one edge later when its synchronizer
 takes the input late), while ``smp_ready`` and ``m_axis_tvalid`` fall at once.
-A read that takes its value at that edge or earlier returns the value from
-before the reset. A slice counter or ``QUEUE_PROFILE`` operation in flight when
-a core reset starts ends with SLVERR, having taken effect or not.
+A read that takes its value at that edge (the clear edge) or earlier returns
+the value from before the reset. A slice counter or
+``QUEUE_PROFILE`` operation ends with SLVERR, having taken effect or not, when
+the clear edge comes from ``S+3`` up to the edge before the one at which its
+response valid would rise without the reset. When the clear edge is ``S+1`` or
+earlier, the operation waits for ``STATUS`` bit 0 and is answered after it.
+When the clear edge is ``S+2``, either can happen.
 
 A reset of the configuration domain alone gives no response for an operation
-in progress and drops any address or data that has not been served. A profile
+in progress and drops any address or data that has not been served. An
+operation whose handshake completed before ``cfg_rst_n`` fell still starts at
+its ``S``. A profile
 write that has started has changed the table at ``S`` and still reaches every
 slice. A ``QUEUE_PROFILE`` write that has started may or may not take effect.
 
@@ -547,7 +566,8 @@ Where requests meet
    * - ``STATUS`` or counter read against traffic
      - the value at the operation's edge (Register operations)
    * - core reset against a register operation in flight
-     - SLVERR, but OKAY for a profile write (Register operations)
+     - SLVERR or a wait for ``STATUS`` bit 0, by the clear edge, and OKAY for
+       a profile write (Register operations)
    * - configuration reset against a register operation in flight
      - no response, and a profile write still reaches the slices (Register
        operations)

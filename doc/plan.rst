@@ -52,12 +52,23 @@ are ordinary synchronous paths timed at 909 ps. The same register drives
 ``core_clk`` pulse.
 
 Each reset input drives two synchronizers on its own clock. The first asserts
-as soon as the input falls and releases after two edges; it only masks the
-domain's ready and valid outputs. The second is an ordinary two-stage
+as soon as the input falls and releases after two edges. It masks the
+domain's ready and valid outputs, and the logic takes only the handshakes
+that those outputs show. The AXI4-Lite slave sets its held flags for an
+address or a write's data only on the masked readies, and the export counts
+only the beats that the masked ``m_axis_tvalid`` showed. The address and data
+registers load on the unmasked ready, and a word loaded without its flag is
+never read. The mask asserts at any point of a cycle, and of the domain's
+registers it reaches only these flags and the export's beat flag, so a fall
+near an edge cannot set a flag over an old address or data word. A fall
+inside an edge's setup or hold window can still be seen by one flag and not
+by another, as the master's own samples of the readies can differ. The second is an ordinary two-stage
 synchronizer, so its output both asserts and releases on clock edges, and it
 drives the synchronous resets of every register of the domain. A reset that
 falls just before an edge therefore reaches every register on the same edge,
-and a half-reset update can never write a bank row. Only the synchronizers
+and a half-reset update can never write a bank row. The two synchronizers of
+one input take it on separate paths and can release one edge apart in either
+order. The masked handshakes make that order harmless. Only the synchronizers
 and the divider's toggle register are kept out of scan.
 
 In the core domain the second synchronizer's output (``core_run``) reaches
@@ -72,9 +83,14 @@ While both domains are in reset the divider's toggle register is held and
 the gate is enabled on every cycle, so ``cfg_clk`` runs at the core rate and
 the configuration domain's synchronous resets take effect. Through a reset of
 either domain alone the divider runs on as usual. The divider takes its hold
-from ``core_run``, the output of the core domain's second synchronizer, and
-from the ``core_clk`` copy of ``cfg_run`` (Configuration crossing), so a
-change of ``cfg_run`` reaches it one core cycle later.
+from ``core_run`` and ``cfg_run``, the outputs of the two domains' second
+synchronizers. ``cfg_run`` is read directly and not through its ``core_clk``
+copy (Configuration crossing), so that the hold ends at the edge at which
+the configuration domain leaves reset. The first ``cfg_clk`` cycle after that
+edge is then a full 1,818 ps, as every ``cfg_clk`` path and AXI4-Lite port
+budget assumes. The path from ``cfg_run`` to the toggle register and the
+gate's enable is an ordinary ``cfg_clk`` to ``core_clk`` path of one core
+cycle.
 
 There are eight scan chains. Chain ``i`` starts at ``scan_in[i]`` and runs
 east along the band: through a segment of the top's own scan flip-flops in
@@ -456,6 +472,12 @@ The top issues one operation at a time with a one-cycle ``ctl_valid``.
      -
      - ``sts_done`` with the counter
 
+With ``ctl_valid`` high at edge ``c``, a profile write applies to the samples
+taken at ``c+1`` and later, a queue operation takes the bank cycle in which
+the samples taken at ``c-1`` are offered and raises ``sts_done`` at ``c+4``,
+and a counter read returns the counter's value at ``c+1``, as in the
+interface's counter table, with ``sts_done`` at ``c+2``.
+
 Counters are 0 ``SAMPLES_APPLIED``, 1 ``UPDATES_DROPPED``, 2
 ``RECORDS_DROPPED`` and 3 ``RECORDS_MADE``. Outputs ``sts_done`` and
 ``sts_rdata`` are 0 when the slice has no response, so the top's status chain
@@ -661,8 +683,9 @@ two registers. These copies are the bridge's input registers for ``req``,
 ``req_op``, ``req_slice``, ``req_addr``, ``req_data`` and the 16 start and 16
 end thresholds (640 bits), and the reset controller's copy of ``cfg_run``,
 660 flip-flops in all. The bridge reads only the copies. Its
-``cfg_in_reset`` is the inverse of the copy of ``cfg_run``, which also holds
-the divider. The copies stand in the east region beside the AXI4-Lite
+``cfg_in_reset`` is the inverse of the copy of ``cfg_run``. The divider's
+hold is the one ``core_clk`` path that reads ``cfg_run`` itself (Levels, modes
+and clocks). The copies stand in the east region beside the AXI4-Lite
 registers. Each crossing into ``core_clk`` is then a short
 register-to-register path, and any hold delay that it needs goes on the
 copy's D input, which no ``core_clk`` path shares.

@@ -161,6 +161,8 @@ fi
   step "scan shift check fails on an ungated lockup latch" expect_fail run_make "$check_cores" check-scan-shift-ungated
   step "reset four-state simulation" make xcheck
   step "reset check fails on an unreset valid" expect_fail make xcheck-bad
+  step "configuration reset release order" make check-reset-release
+  step "release order check fails on unmasked takes" expect_fail make check-reset-release-bad
 ) &
 
 wait

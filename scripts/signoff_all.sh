@@ -40,6 +40,7 @@ top_start=$SECONDS
   echo $? > $out/saida_mbt.status ) &
 top_job=$!
 run "reset four-state simulation" make xcheck
+run "configuration reset release order" make check-reset-release
 wait $top_job
 times+=("$(( SECONDS - top_start )) s  top sign-off")
 tail -n 3 $out/saida_mbt.log
@@ -56,5 +57,5 @@ echo "wall time of each tool run: build/stage_times.log"
 for name in "${failed[@]}"; do
   echo "failed: $name"
 done
-echo "$(( 10 - ${#failed[@]} )) passed, ${#failed[@]} failed"
+echo "$(( 11 - ${#failed[@]} )) passed, ${#failed[@]} failed"
 [ ${#failed[@]} -eq 0 ]

@@ -61,11 +61,11 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_reset_ctrl.u_core_sync.meta", "core_mask_n", "u_reset_ctrl.u_core_mask.meta"]
 modes = ["func"]
-reason = "core_rst_n asserts asynchronously and is released through a two-stage synchronizer; the immediate assertion only masks the ready and valid outputs (Saida-MBT specification, Levels, modes and clocks)"
+reason = "core_rst_n asserts asynchronously and is released through a two-stage synchronizer; the immediate assertion masks the ready and valid outputs and the export's count of the beats they show (Saida-MBT specification, Levels, modes and clocks)"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["u_reset_ctrl.u_cfg_sync.meta", "cfg_mask_n", "u_reset_ctrl.u_cfg_mask.meta"]
 modes = ["func"]
-reason = "cfg_rst_n asserts asynchronously and is released through a two-stage synchronizer; the immediate assertion only masks the ready and valid outputs (Saida-MBT specification, Levels, modes and clocks)"
+reason = "cfg_rst_n asserts asynchronously and is released through a two-stage synchronizer; the immediate assertion masks the ready and valid outputs and the held flags of the handshakes they show (Saida-MBT specification, Levels, modes and clocks)"

@@ -361,6 +361,10 @@ module saida_mbt_tb;
   logic [47:0] stage_time;
   bit          ready_log [64];
 
+  // records seen on the export since power-on, never cleared
+  longint      port_records;
+  longint      port_records_at_fall;
+
   always @(posedge core_clk) begin
     ts_log.push_back(ts_value);
     if (ts_log.size() > TS_LAG + 1) begin
@@ -380,6 +384,7 @@ module saida_mbt_tb;
       if (core_rst_n !== 1'b1) begin
         fail("export transfer while the core reset is low");
       end
+      port_records += (m_axis_tkeep === 32'hFFFF_FFFF) ? 2 : 1;
       if (m_axis_tlast !== 1'b1) begin
         fail("m_axis_tlast low on a beat");
       end
@@ -475,6 +480,7 @@ module saida_mbt_tb;
   bit  profiles_open;
 
   always @(negedge core_rst_n) begin
+    port_records_at_fall = port_records;
     core_reset_event = 1'b1;
     model.core_reset(1'b0);
     clear_scoreboard();
@@ -2370,6 +2376,86 @@ module saida_mbt_tb;
                     "threshold written during the resend");
     end
     check_counters("threshold written during the resend");
+
+    // RECORDS_EXPORTED read at the clear edge of a core reset, with records streaming out
+    bg_run = 1'b1;
+    fork
+      record_stream();
+    join_none
+    for (int round = 0; round < 8; round++) begin
+      repeat (60 + 3 * round) begin
+        @(posedge core_clk);
+      end
+      exported_at_clear_edge();
+      wait_ready("read at the clear edge");
+    end
+    repeat (60) begin
+      @(posedge core_clk);
+    end
+    stop_background();
+    drain("read at the clear edge");
+    check_counters("read at the clear edge");
+  endtask
+
+  // one burst a slice every eight cycles, the slices staggered, so about one record a cycle leaves
+  task automatic record_stream();
+    int c;
+    bg_done = 1'b0;
+    c = 0;
+    while (bg_run) begin
+      for (int s = 0; s < SLICES; s++) begin
+        int q;
+        q = 300 + ((c + s) / 8) % 16;
+        case ((c + s) % 8)
+          0: lane(s, s % LANES, q, 3000);
+          4: lane(s, s % LANES, q, 100);
+          default: ;
+        endcase
+      end
+      present();
+      c++;
+    end
+    bg_done = 1'b1;
+  endtask
+
+  // The read is offered after cfg edge e0, so it takes its value at S = e0+4. core_rst_n falls in
+  // the cycle that ends at e0+1, so the counter clears at S too, and the read must return the
+  // records of the beats transferred at S-2 and earlier.
+  task automatic exported_at_clear_edge();
+    reply_t reply;
+    longint base;
+    longint first_edge;
+    longint expected;
+    base = port_records_at_fall;
+    ar_accepted = 0;
+    fork
+      axi_read(ADDR_EXPORTED, reply);
+      begin
+        @(posedge s_axil_arvalid);
+        first_edge = cycle - 1;
+        #(half_high / 2);
+        core_rst_n = 1'b0;
+        while (cycle < first_edge + 3) begin
+          @(negedge core_clk);
+        end
+        expected = port_records - base;
+        repeat (2) begin
+          @(posedge core_clk);
+        end
+        #(half_high / 2);
+        core_rst_n = 1'b1;
+      end
+    join
+    if (ar_accepted != first_edge + 2) begin
+      fail($sformatf("bench error: RECORDS_EXPORTED read taken %0d cycles after its cfg edge", ar_accepted - first_edge));
+    end
+    if (expected == 0) begin
+      fail("bench error: no record left before the read at the clear edge");
+    end
+    if (!reply.answered || reply.resp != OKAY || reply.data !== 32'(expected)) begin
+      fail($sformatf("RECORDS_EXPORTED read at the clear edge answered %0b resp %0d data %0d, %0d records left by S-2",
+                     reply.answered, reply.resp, reply.data, expected));
+    end
   endtask
 
   task automatic test_cfg_reset();
@@ -2796,6 +2882,68 @@ module saida_mbt_tb;
     end
     check_table("table after an overlap within its bounds");
     check_counters("overlap within its bounds");
+
+    // the configuration domain released 2 to 9 cycles ahead of the core domain
+    for (int lag = 2; lag <= 9; lag++) begin
+      cfg_released_first(lag);
+    end
+    check_table("table after the cfg domain was released first");
+    check_counters("cfg domain released first");
+  endtask
+
+  // Both resets fall together for 16 cycles, and cfg_rst_n rises in the cycle that ends at edge R,
+  // lag cycles ahead of core_rst_n. The cfg domain leaves reset over R and R+1, so from R+1 on
+  // cfg_phase must not be high on two edges running, and a write offered from R on is taken at R+3.
+  task automatic cfg_released_first(int lag);
+    reply_t      reply;
+    logic [15:0] addr;
+    logic [31:0] data;
+    longint      release_edge;
+    bit          phase [$];
+    addr = addr_start(lag);
+    data = 32'(2000 + 111 * lag);
+    @(posedge core_clk);
+    #(half_high / 3);
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (16) begin
+      @(posedge core_clk);
+    end
+    #(half_high / 2);
+    cfg_rst_n = 1'b1;
+    fork
+      axi_write(addr, data, 4'hF, reply);
+      begin
+        @(posedge core_clk);
+        release_edge = cycle;
+        phase.push_back(cfg_phase === 1'b1);
+        for (int i = 1; i <= lag + 6; i++) begin
+          if (i == lag) begin
+            #(half_high / 2);
+            core_rst_n = 1'b1;
+          end
+          @(posedge core_clk);
+          phase.push_back(cfg_phase === 1'b1);
+        end
+      end
+    join
+    for (int i = 1; i < phase.size() - 1; i++) begin
+      if (phase[i] && phase[i + 1]) begin
+        fail($sformatf("cfg domain released %0d cycles before the core domain: cfg_phase high at R+%0d and R+%0d",
+                       lag, i, i + 1));
+      end
+    end
+    if (!reply.answered || reply.resp != OKAY) begin
+      fail($sformatf("write offered as the cfg domain left reset answered %0b resp %0d", reply.answered, reply.resp));
+    end else begin
+      if (reply.accepted != release_edge + 3) begin
+        fail($sformatf("cfg domain released %0d cycles before the core domain: write taken at R+%0d, specified R+3",
+                       lag, reply.accepted - release_edge));
+      end
+      note_write(addr, data);
+    end
+    wait_ready("cfg domain released first");
+    reg_expect(addr, data, "threshold written as the cfg domain left reset");
   endtask
 
   // both resets driven edge by edge: with G0 the first edge that sees core_rst_n low, edge G0+i sees
@@ -3202,6 +3350,8 @@ module saida_mbt_tb;
     axi_issued = 0;
     axi_served = 0;
     last_export_cycle = 0;
+    port_records = 0;
+    port_records_at_fall = 0;
     clear_scoreboard();
 
     smp_valid = '0;

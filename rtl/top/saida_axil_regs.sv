@@ -66,6 +66,9 @@ module saida_axil_regs (
   logic        aw_take;
   logic        w_take;
   logic        ar_take;
+  logic        aw_accept;
+  logic        w_accept;
+  logic        ar_accept;
   logic        aw_clk;
   logic        w_clk;
   logic        ar_clk;
@@ -106,6 +109,15 @@ module saida_axil_regs (
   assign aw_take = s_axil_awvalid & awready;
   assign w_take = s_axil_wvalid & wready;
   assign ar_take = s_axil_arvalid & arready;
+
+  // Only the held flags follow the masked readies that the port shows. The
+  // mask asserts at any point of a cycle, so the address and data registers
+  // load on the unmasked take: a fall near an edge can then never set a flag
+  // over an old address or data word, and a word loaded without its flag is
+  // never read.
+  assign aw_accept = s_axil_awvalid & s_axil_awready;
+  assign w_accept = s_axil_wvalid & s_axil_wready;
+  assign ar_accept = s_axil_arvalid & s_axil_arready;
 
   saida_clock_gate u_aw_gate (
     .clk  (clk),
@@ -168,13 +180,13 @@ module saida_axil_regs (
       req     <= 1'b0;
       error   <= 1'b0;
     end else begin
-      if (aw_take) begin
+      if (aw_accept) begin
         aw_held <= 1'b1;
       end
-      if (w_take) begin
+      if (w_accept) begin
         w_held <= 1'b1;
       end
-      if (ar_take) begin
+      if (ar_accept) begin
         ar_held <= 1'b1;
       end
 

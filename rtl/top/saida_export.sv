@@ -10,6 +10,7 @@ module saida_export (
 
   output logic         out_valid,
   input  logic         out_ready,
+  input  logic         out_on,
   output logic [255:0] out_data,
   output logic         out_pair,
 
@@ -108,13 +109,14 @@ module saida_export (
     end
   end
 
-  // the count follows a cycle after the beat, away from the late tready
+  // The count follows a cycle after the beat, away from the late tready.
+  // out_on masks the port's valid, so a beat that it hid is not counted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_sent <= 1'b0;
       pair_sent <= 1'b0;
     end else begin
-      beat_sent <= out_valid && out_ready;
+      beat_sent <= out_valid && out_ready && out_on;
       pair_sent <= out_pair;
     end
   end

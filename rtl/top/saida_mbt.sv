@@ -483,6 +483,7 @@ module saida_mbt (
     .in_slice         (node_slice[7]),
     .out_valid        (export_valid),
     .out_ready        (m_axis_tready),
+    .out_on           (core_outputs_on),
     .out_data         (m_axis_tdata),
     .out_pair         (export_pair),
     .records_exported (records_exported)

@@ -45,13 +45,17 @@ module saida_reset_ctrl (
     core_run_east <= core_run;
   end
 
-  // core_clk copy of cfg_run for the bridge and the divider, taken like every
-  // other cfg_clk signal that core_clk logic reads
+  // core_clk copy of cfg_run for the bridge, taken like every other cfg_clk
+  // signal that core_clk logic reads
   always_ff @(posedge core_clk) begin
     cfg_run_copy <= cfg_run;
   end
 
   assign cfg_in_reset = ~cfg_run_copy;
-  assign divider_hold = ~core_run & ~cfg_run_copy;
+
+  // The hold reads cfg_run itself, not the copy, so that it ends at the edge
+  // at which the configuration domain leaves reset. Through the copy the gate
+  // would pass one more core rate pulse after that edge.
+  assign divider_hold = ~core_run & ~cfg_run;
 
 endmodule

@@ -219,6 +219,7 @@ to `build/stage_times.log`.
 | `make area-by-class` | the slice's cell area by class and hold cause at each stage database, with the utilization as the targets check measures it (`build/checks/area_by_class_saida_slice.txt`; `make area-by-class-bad` must fail) |
 | `make check-targets` | holds both levels to the targets that the sign-off command does not measure (slice utilization at most 52.0%, SLVT share, channels, straps, summed drop) |
 | `make xcheck` | four-state reset simulation in Icarus |
+| `make check-reset-release` | a bench of its own (`tb/saida_reset_release_tb.sv`, Verilator) that releases `cfg_rst_n`'s two synchronizers on different edges by forcing a first stage, and offers writes as `cfg_rst_n` falls; the sign-off bench may not reach inside the design (`make check-reset-release-bad` must fail, on the slave patched to take on its unmasked readies) |
 | `make readme-image` | the small layout picture above |
 
 Tools: Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout,
@@ -233,8 +234,8 @@ which is the project's sign-off and is not part of this repository.
 levels (`signoff run --only lock,design,bench,coverage,mutants`), the slice
 flow through global placement (`make ci-flow`), the top synthesis, the early
 sign-off of each level (the slice on its placed database, the top on its
-netlist), and the floorplan, area by class, scan shift and reset checks
-with their bad-input runs. The steps run side by side in four groups, each pinned to
+netlist), and the floorplan, area by class, scan shift, reset and reset
+release checks with their bad-input runs. The steps run side by side in four groups, each pinned to
 its own share of the cores: on 15 cores the slice flow gets three, the top's
 function checks six, the slice's four, and the top synthesis with the short
 checks two. Global placement gains little from more threads and sets the
