@@ -111,8 +111,8 @@ Open:
 
 Release 1.0 is commit `8c84427` with the databases of top-16 and slice-15,
 all from one `make signoff` of a clean checkout with an empty build folder
-(`runs/reports/make_signoff_8c84427.txt`). Commits after it change records
-and documents only; no flow, constraint, RTL or configuration file.
+(`runs/reports/make_signoff_8c84427.txt`). The commit after it, `293c7ba`,
+changes records only; later commits change the flow and the top's RTL.
 
 | Level | Verdict | Setup / hold (sign-off) | Run |
 |---|---|---|---|
