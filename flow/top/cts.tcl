@@ -534,21 +534,21 @@ estimate_parasitics -placement
 set before [report_corners "cts before repair"]
 puts $before
 
-# The tree's cells are held: setup repair swapped 14 of them to SLVT in a
+# The tree's buffers are held: setup repair swapped 14 of them to SLVT in a
 # trial on top-5's placement and moved the registers' mean arrival 26 ps
-# away from the slices' balance.
+# away from the slices' balance. The clock gates are kept from swaps by
+# dont_use instead, because a held gate's enable, which is data, cannot be
+# buffered (RSZ-3006 on u_ctl_bridge.issue at top-21's tree stage).
 set held 0
 foreach inst [$block getInsts] {
   set output [$inst findITerm Y]
-  if {$output eq "NULL"} {
-    set output [$inst findITerm GCLK]
-  }
   if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
     $inst setDoNotTouch 1
     incr held
   }
 }
 puts "clock tree cells held: $held"
+set_dont_use ICG*
 
 # long nets first: the scan input of each chain's first flip-flop ran about
 # 1 mm unbuffered from the west pins to the register block in the east, and
