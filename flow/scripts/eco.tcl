@@ -294,6 +294,36 @@ if {"hold" ni $repairs} {
   }
   set hold "hold buffers: [expr {[llength [$block getInsts]] - $existing}] added"
 }
+# listed hold endpoints get a delay cell in front of them, for the few
+# misses that sign-off reads and the repair's view does not
+proc delay_hold_pins {names master_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  unset_dont_use $master_name
+  set count 0
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+    }
+    if {[llength $pin] != 1} {
+      error "eco: no pin $name for a hold delay cell"
+    }
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    insert_buffer -buffer_cell $master_name -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name hold_delay_$count -net_name hold_delay_${count}_net
+    puts "eco: hold delay cell $master_name before $name (setup slack $setup, hold slack $hold before)"
+    incr count
+  }
+  set_dont_use $master_name
+}
+set hold_pins [setting ECO_HOLD_PINS ""]
+if {[llength $hold_pins]} {
+  delay_hold_pins $hold_pins [setting ECO_HOLD_DELAY_CELL HB1xp67_ASAP7_75t_L]
+}
 global_connect
 
 # Cells that repair left alone are locked while the new and resized ones are
