@@ -58,7 +58,13 @@ plan's size estimates (`runs/slice_size.rst`).
 
 ## Status
 
-One `make signoff` from a clean checkout of commit `8c84427` with an empty
+The top's RTL changed after release 1.0, for three faults of its reset
+release and export count (see Reset release and export count repair). Its
+new layout, top-21, on the unchanged slice (slice-20, SIGNOFF PASS), is not
+yet signed off; the rest of this section and the table above are release
+1.0's.
+
+Release 1.0: one `make signoff` from a clean checkout of commit `8c84427` with an empty
 build folder ran in 4 hours 1 minute and gave **SIGNOFF PASS** at both
 levels: the slice with 29 checks, the top with 30, lock included. Of the
 project's own checks in the same run, the reset four-state simulation, the
@@ -126,10 +132,56 @@ timing pass; the targets check fails on slice utilization (53.7%, target
 causes, are those under Status: the top's 6.2 ps setup margin, its 572 ps
 insertion delay and the unrecorded `runs/signoff.csv`.
 
-## Release 1.1 (in progress)
+## Reset release and export count repair
+
+Commit `64247e0` mends three faults of the top's RTL; the slice's RTL and
+scripts are unchanged.
+
+* The divider's hold reads `cfg_run` itself, not its `core_clk` copy. When
+  the configuration domain left reset before the core domain, `cfg_clk` rose
+  on two core edges in a row and a write offered from the release was taken
+  909 ps after the previous `cfg_clk` edge; it is now taken at the third
+  edge, as the interface gives.
+* The AXI4-Lite slave sets its held flags only on the readies that its port
+  shows. The two synchronizers of `cfg_rst_n` can release one edge apart,
+  and the slave then took a transfer that its port showed as not ready, as
+  it did in the two edges after `cfg_rst_n` fell.
+* The export counts only the beats that `m_axis_tvalid` showed, so a
+  `RECORDS_EXPORTED` read at a core reset's clear edge no longer counts
+  beats of the cycles after the fall.
+
+Each has a test that fails on the RTL before the change and passes after
+it: `test=power_on` and `test=core_reset` of the sign-off bench, and
+`make check-reset-release`, a bench of its own that forces one
+synchronizer's first stage (the sign-off bench may not reach inside the
+design, and its mutant runs could not build one that did). The interface,
+the plan and the design review say what the repaired design does. The top
+was rebuilt on the unchanged slice by `make signoff` of commit `6b80f28`
+(slice-20, top-21, `runs/top_backend.rst`).
+
+| Level | Verdict | Setup / hold (sign-off) | Run |
+|---|---|---|---|
+| `saida_slice` | SIGNOFF PASS, 29 checks | +13.8 ps at SS / +5.5 ps at FF | slice-20 (slice-19's figures) |
+| `saida_mbt` | slack fails on one hold endpoint; every other check run so far passes, electrical included | hold -3.8 ps at FF | top-21 |
+
+* Top-21's hold miss is one endpoint at FF: -3.8 ps from `g_band[3]`'s
+  head register into `g_band[4]`'s spare register, whose clock comes 72 ps
+  after the launch clock. The ECO's hold repair, with its 45 ps setup
+  margin, had left it at +3.9 ps in its own view. A second ECO round
+  (`make top-eco2`, commit `50768ab`) puts one delay cell before that pin;
+  its setup slack there is 162.8 ps. That round and its sign-off are
+  running at this commit and are not recorded here yet.
+* Top-20's slew miss is gone: the ECO's slew repair after its hold repair
+  fixed 5 nets (4 buffers, 1 resize), and the electrical check passes.
+* The first `make signoff` of `566f1cc` stopped in the top's tree stage on
+  RSZ-3006 (a held clock gate's enable, `runs/top_backend.rst`); commit
+  `6b80f28` holds the tree's buffers alone.
+
+## Release 1.1 (deferred)
 
 Release 1.1 recovers slice area with both levels signed off; nothing else
-changes in it. Its slice is that of commit `45d2fee`: the clock tree on
+changes in it. Its work is deferred behind the repair above, and its last
+run is the one below. Its slice is that of commit `45d2fee`: the clock tree on
 BUFx8 at the root and the leaves, a fanout limit of 32, and hold repair with
 delay cells after the ECO's swaps; the targets check holds the routed slice
 to at most 52.0% (`runs/slice_area.rst`). The top's ECO changed on the way
