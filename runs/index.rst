@@ -526,6 +526,24 @@ and macros over the core).
      - 0
      - 0 (detailed route)
      -
+   * - slice-20
+     - ``c8313b0``, built for ``make signoff`` of ``6b80f28`` (the same slice inputs; slice-19's figures)
+     - synthesis to ECO, GDS, views, whole sign-off: SIGNOFF PASS, 29 checks
+     - +13.8 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 52.80%
+   * - top-21
+     - ``6b80f28`` (the top's RTL of ``64247e0``), on slice-20's views, ``make signoff``
+     - synthesis to ECO and GDS, whole sign-off: SIGNOFF FAIL on slack (one hold endpoint, -3.8 ps at FF) and clocks (111.6 ps of clock slew at TT)
+     - +21.2 (sign-off)
+     - 0
+     - -3.8 (sign-off)
+     - 0
+     - 0 (detailed route)
+     -
    * - area-13
      - ``e135aad`` with the change: placement density 0.70
      - clock tree, from slice-15's floorplan
@@ -546,7 +564,7 @@ Records:
 * ``slice_area.rst`` (area-1 to area-13): the slice's area by class at the
   tree stage and the attempts to bring it under 52.0%, with their tables in
   ``reports/area_runs_tree_stage.txt``
-* ``top_backend.rst`` (top-3 to top-16): the top's clock trees, routing,
+* ``top_backend.rst`` (top-3 to top-21): the top's clock trees, routing,
   RTL and scan changes and whole sign-off runs, and the trials on top-9c's
   databases (clock gate copies, repair at global route)
 * ``power.rst`` (top-6, top-7, slice-8): static drop per rail at each level
@@ -616,6 +634,14 @@ Records:
 * ``reports/make_signoff_3812478.txt``: ``make signoff`` from a clean
   checkout of ``3812478`` with an empty build folder, moved to ``23fe953``
   and ``fad0630`` on the way (slice-19, top-20)
+* ``reports/ci_64247e0.txt``: ``.ci/run`` from a clean worktree of commit
+  ``64247e0`` with an empty HOME on eight cores: 18 steps passed, 11 minutes
+* ``reports/make_signoff_6b80f28.txt``: the two ``make signoff`` runs of the
+  top's RTL repair (``566f1cc``, stopped in the top's tree stage, and
+  ``6b80f28``), with slice-20 and top-21
+* ``reports/slice-20_signoff.txt``, ``reports/top-21_signoff.txt``: the two
+  levels of that run, with the top's stage times, flow timing, ECO, whole
+  sign-off, the clock pins over the slew limit and the stopped second round
 * ``reports/make_signoff_8c84427.txt``: ``make signoff`` from a clean
   checkout of commit ``8c84427`` with an empty build folder (slice-15,
   top-16), 4 hours 1 minute: step and tool times, both sign-off verdicts,

@@ -61,8 +61,9 @@ plan's size estimates (`runs/slice_size.rst`).
 The top's RTL changed after release 1.0, for three faults of its reset
 release and export count (see Reset release and export count repair). Its
 new layout, top-21, on the unchanged slice (slice-20, SIGNOFF PASS), is not
-yet signed off; the rest of this section and the table above are release
-1.0's.
+signed off: one hold endpoint at FF (-3.8 ps) and the clock slew at TT
+(111.6 ps) fail. The rest of this section and the table above are release
+1.0's, whose RTL the top no longer has.
 
 Release 1.0: one `make signoff` from a clean checkout of commit `8c84427` with an empty
 build folder ran in 4 hours 1 minute and gave **SIGNOFF PASS** at both
@@ -162,20 +163,42 @@ was rebuilt on the unchanged slice by `make signoff` of commit `6b80f28`
 | Level | Verdict | Setup / hold (sign-off) | Run |
 |---|---|---|---|
 | `saida_slice` | SIGNOFF PASS, 29 checks | +13.8 ps at SS / +5.5 ps at FF | slice-20 (slice-19's figures) |
-| `saida_mbt` | slack fails on one hold endpoint; every other check run so far passes, electrical included | hold -3.8 ps at FF | top-21 |
+| `saida_mbt` | SIGNOFF FAIL on slack and clocks, 28 checks pass, electrical, equivalence, record and drc included | +21.2 ps at SS / -3.8 ps at FF | top-21 |
 
 * Top-21's hold miss is one endpoint at FF: -3.8 ps from `g_band[3]`'s
   head register into `g_band[4]`'s spare register, whose clock comes 72 ps
   after the launch clock. The ECO's hold repair, with its 45 ps setup
-  margin, had left it at +3.9 ps in its own view. A second ECO round
-  (`make top-eco2`, commit `50768ab`) puts one delay cell before that pin;
-  its setup slack there is 162.8 ps. That round and its sign-off are
-  running at this commit and are not recorded here yet.
+  margin, had left it at +3.9 ps in its own view.
+* Its clock slew is 111.6 ps at TT against 60 ps, on 6 sink pins of long
+  leaf nets behind two payload clock gates (`u_ctl_bridge`'s, whose leaf
+  buffer drives registers up to 80 um away, and `g_band[2]`'s control
+  stage). SS and FF pass. Why these sinks lie so far from their leaf
+  buffers in this run was not traced.
+* A second ECO round with a delay cell before the hold endpoint (`make
+  top-eco2`, commit `50768ab`, 162.8 ps of setup slack at that pin) was
+  started and stopped in its detailed route, since the clock slew miss
+  needs a change of its own (a clock buffer beside the far sinks, or leaf
+  clusters that follow them). Neither was run, so the top is not signed off.
 * Top-20's slew miss is gone: the ECO's slew repair after its hold repair
   fixed 5 nets (4 buffers, 1 resize), and the electrical check passes.
-* The first `make signoff` of `566f1cc` stopped in the top's tree stage on
-  RSZ-3006 (a held clock gate's enable, `runs/top_backend.rst`); commit
-  `6b80f28` holds the tree's buffers alone.
+  Setup +21.2 / +139.0 / +194.7 ps and hold +17.1 / +7.8 / -3.8 ps at SS /
+  TT / FF; port register skew 25.3 ps; 236.2 mW; drop 1.49% on VDD.
+* The first `make signoff`, of `566f1cc`, stopped in the top's tree stage
+  on RSZ-3006: the stage held every clock gate, and the long-wire repair
+  could not buffer a held gate's enable. Commit `6b80f28` holds the tree's
+  buffers alone and keeps the gates from swaps with `dont_use`.
+* The slice stages of that run were built at `c8313b0`, whose slice inputs
+  are those of `6b80f28`. Commit `50768ab` changes `eco.tcl`, so a `make
+  signoff` of it would rerun both levels' ECOs; the new step acts only with
+  a list of hold pins, which the default stages do not give.
+* The project's checks of the second run: the reset four-state simulation,
+  the configuration reset release bench and the scan shift (8 chains) pass.
+  Flat timing passes at SS and TT in both modes and fails hold at FF on
+  input ports of the export and the timestamp (-9.9 ps from
+  `m_axis_tready` to `export_valid`, -5.3 ps to `export_pair`, -5.1 ps from
+  `ts_value[46]`); top-20's flat timing had passed. The targets check fails
+  on the slice's utilization alone (52.80%). The run ended 8 passed, 3
+  failed (`runs/reports/make_signoff_6b80f28.txt`).
 
 ## Release 1.1 (deferred)
 
