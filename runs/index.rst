@@ -636,6 +636,8 @@ Records:
   and ``fad0630`` on the way (slice-19, top-20)
 * ``reports/ci_64247e0.txt``: ``.ci/run`` from a clean worktree of commit
   ``64247e0`` with an empty HOME on eight cores: 18 steps passed, 11 minutes
+* ``reports/ci_17b0740.txt``: the same from commit ``17b0740`` on fifteen
+  cores: 18 steps passed
 * ``reports/make_signoff_6b80f28.txt``: the two ``make signoff`` runs of the
   top's RTL repair (``566f1cc``, stopped in the top's tree stage, and
   ``6b80f28``), with slice-20 and top-21
