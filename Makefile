@@ -352,6 +352,15 @@ flat_timing = echo "flat timing, $(2) mode, $(3) corner$(if $(4), with $(4))" ; 
 check-flat-timing: $(KIT)/kit.done
 	@mkdir -p $(FLAT_OUT)
 	@status=0 ; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_timing,$(FLAT_OUT),$(mode),$(corner),))) exit $$status
+# the hold delay list of the top's second ECO round, from flat timing of
+# the signed-off views at FF in functional mode (scripts/flat_hold_pins.tcl)
+HOLD_PINS_RUN ?= the views in $(SIGNOFF_OUT)
+.PHONY: top-eco2-hold-pins
+top-eco2-hold-pins: $(KIT)/kit.done
+	@mkdir -p $(FLAT_OUT)/hold_pins
+	@status=0 ; export HOLD_PINS_OUT=flow/top/eco2_hold_pins.txt HOLD_PINS_RUN='$(HOLD_PINS_RUN)' HOLD_PINS_SLACK=2.5 HOLD_PINS_TARGET=4 \
+	  HOLD_PINS_STEP=11 ; $(call flat_timing,$(FLAT_OUT)/hold_pins,func,FF,) status=0 ; grep -q '^note: .* hold delay pins written' \
+	  $(FLAT_OUT)/hold_pins/func_FF.log || status=1 ; exit $$status
 FLAT_BAD_CASES := tests/cases/flat_timing_hold_margin.sdc tests/cases/flat_timing_gate_held.sdc
 check-flat-timing-bad: $(KIT)/kit.done
 	@mkdir -p $(foreach case,$(FLAT_BAD_CASES),$(FLAT_OUT)/$(basename $(notdir $(case))))

@@ -319,27 +319,46 @@ $(saida_mbt_OUT)/eco/saida_mbt.def $(saida_mbt_OUT)/eco/saida_mbt.spef $(saida_m
 # and extracted (top-12b): the round gains only on estimates, so it is no
 # default stage (make top-eco2, TOP_STAGE=eco2).
 saida_mbt_ECO2_SETUP_ARGS := -skip_buffering -skip_buffer_removal -skip_gate_cloning
-# The round can instead put a delay cell in front of listed hold endpoints
-# and repair nothing else (saida_mbt_ECO2_REPAIR none). Top-21's sign-off
-# read one hold miss at FF, -3.8 ps from g_band[3]'s head register into
+# The round can instead put delay cells in front of listed hold pins and
+# repair nothing else (saida_mbt_ECO2_REPAIR none). Top-21's sign-off read
+# one hold miss at FF, -3.8 ps from g_band[3]'s head register into
 # g_band[4]'s spare register, where the capture clock comes 72 ps after the
 # launch clock; the ECO's hold repair, with its 45 ps setup margin, had
-# left that endpoint at its own view's +3.9 ps. The list holds for top-21's
-# database: a rebuilt top can miss elsewhere, since the tree stage does not
-# repeat bit for bit.
+# left that endpoint at its own view's +3.9 ps. Flat timing of top-21 at FF
+# read that miss and 113 more, on paths from input ports: it takes the port
+# clock from the register nearest the mean of every register of the engine,
+# mostly the slices' (353.7 ps at FF), and the export's registers capture
+# at about 436 ps, and the slices' lane registers up to about 45 ps after
+# the mean, so that m_axis_tready into export_valid read -9.9 ps and
+# smp_depth[629] into slice 7 -2.8 ps. The list (flow/top/eco2_hold_pins.txt,
+# written by make top-eco2-hold-pins) holds every hold endpoint of that
+# flat timing under 2.5 ps, each as the top-level pin ahead of it. It holds
+# for top-21's database: a rebuilt top can miss elsewhere, since the tree
+# stage does not repeat bit for bit.
 saida_mbt_ECO2_REPAIR := none
-saida_mbt_ECO2_HOLD_PINS := g_band[4].g_next.u_merge_node.u_buffer.spare_data[2]$$_DFF_P_/D
+saida_mbt_ECO2_HOLD_PINS_FILE := $(TOP_FLOW)/eco2_hold_pins.txt
 saida_mbt_ECO2_HOLD_DELAY_CELL := HB1xp67_ASAP7_75t_L
+# The round also moves the registers that lie more than 45 um from their
+# leaf clock buffer onto a copy of that buffer among them, where pins within
+# 30 um of each other share one copy (ECO_CLOCK_SPLIT_DISTANCE in
+# flow/scripts/eco.tcl). Top-21's sign-off read six register clock pins over
+# the 60 ps slew limit at TT, up to 111.6 ps, all on leaf nets that reach
+# 56 to 84 um; on top-21's ECO database the setting copies five leaf
+# buffers for nine registers.
+saida_mbt_ECO2_CLOCK_SPLIT_DISTANCE := 45
+saida_mbt_ECO2_CLOCK_SPLIT_SPAN := 30
 $(saida_mbt_OUT)/eco2/inputs.sha: FORCE
 	$(call stamp,flow/scripts/eco.tcl flow/scripts/slice_scope.tcl flow/scripts/fill.tcl $(TOP_FLOW)/layer_rc.tcl flow/scripts/open.tcl flow/scripts/checks.tcl \
 	  flow/scripts/corners.tcl flow/scripts/reports.tcl flow/scripts/hold.tcl $(saida_mbt_SDC) $(SLICE_LEF) \
-	  $(SLICE_LIB_SS) $(SLICE_LIB_FF),$(saida_mbt_ECO_ENV) $(saida_mbt_ECO2_REPAIR) $(saida_mbt_ECO2_SETUP_ARGS) \
-	  $(saida_mbt_ECO2_HOLD_PINS) $(saida_mbt_ECO2_HOLD_DELAY_CELL))
+	  $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(saida_mbt_ECO2_HOLD_PINS_FILE),$(saida_mbt_ECO_ENV) $(saida_mbt_ECO2_REPAIR) \
+	  $(saida_mbt_ECO2_SETUP_ARGS) $(saida_mbt_ECO2_HOLD_DELAY_CELL) $(saida_mbt_ECO2_CLOCK_SPLIT_DISTANCE) \
+	  $(saida_mbt_ECO2_CLOCK_SPLIT_SPAN))
 
 $(saida_mbt_OUT)/eco2/saida_mbt.odb: $(saida_mbt_OUT)/eco2/inputs.sha $(saida_mbt_OUT)/eco/saida_mbt.odb
 	env $(saida_mbt_ECO_ENV) CORNERS='slow fast' ECO_FROM=eco ECO_TO=eco2 ECO_REPAIR='$(saida_mbt_ECO2_REPAIR)' \
-	  ECO_SETUP_ARGS='$(saida_mbt_ECO2_SETUP_ARGS)' ECO_HOLD_PINS='$(saida_mbt_ECO2_HOLD_PINS)' \
-	  ECO_HOLD_DELAY_CELL=$(saida_mbt_ECO2_HOLD_DELAY_CELL) \
+	  ECO_SETUP_ARGS='$(saida_mbt_ECO2_SETUP_ARGS)' ECO_HOLD_PINS_FILE=$(saida_mbt_ECO2_HOLD_PINS_FILE) \
+	  ECO_HOLD_DELAY_CELL=$(saida_mbt_ECO2_HOLD_DELAY_CELL) ECO_CLOCK_SPLIT_DISTANCE=$(saida_mbt_ECO2_CLOCK_SPLIT_DISTANCE) \
+	  ECO_CLOCK_SPLIT_SPAN=$(saida_mbt_ECO2_CLOCK_SPLIT_SPAN) \
 	  $(OPENROAD) $(saida_mbt_OUT)/logs/eco2.log flow/scripts/eco.tcl
 
 $(saida_mbt_OUT)/eco2/saida_mbt.def $(saida_mbt_OUT)/eco2/saida_mbt.spef $(saida_mbt_OUT)/eco2/saida_mbt.v: \

@@ -116,6 +116,10 @@ if {[llength $untimed]} {
   fail "[llength $untimed] unconstrained endpoints at $corner, such as [lindex $untimed 0]"
 }
 
+if {[info exists ::env(HOLD_PINS_OUT)] && $::env(HOLD_PINS_OUT) ne ""} {
+  source [file dirname [info script]]/flat_hold_pins.tcl
+}
+
 foreach {side name} {max setup min hold} {
   set slack [sta::worst_slack_cmd $side]
   if {$slack > 1e20 || $slack < -1e20} {

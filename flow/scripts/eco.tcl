@@ -294,35 +294,177 @@ if {"hold" ni $repairs} {
   }
   set hold "hold buffers: [expr {[llength [$block getInsts]] - $existing}] added"
 }
-# listed hold endpoints get a delay cell in front of them, for the few
-# misses that sign-off reads and the repair's view does not
-proc delay_hold_pins {names master_name} {
+# listed hold endpoints get delay cells in front of them, for the few
+# misses that sign-off or flat timing reads and the repair's view does not.
+# Each entry is a pin, or a pin and a number of cells. ECO_HOLD_PINS lists
+# entries; ECO_HOLD_PINS_FILE names a file of them, one a line, where '#'
+# begins a comment. A pin with less setup slack than ECO_HOLD_SETUP_FLOOR ps
+# (50 by default) gets none.
+proc delay_hold_pins {entries master_name setup_floor} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   unset_dont_use $master_name
   set count 0
-  foreach name $names {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-      set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+  set skipped 0
+  foreach entry $entries {
+    set name [lindex $entry 0]
+    set cells [expr {[llength $entry] > 1 ? [lindex $entry 1] : 1}]
+    if {![string is integer -strict $cells] || $cells < 1} {
+      error "eco: '$entry' is no pin and number of hold delay cells"
     }
+    # brackets in a name are bus indices, not a pattern
+    set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
     if {[llength $pin] != 1} {
       error "eco: no pin $name for a hold delay cell"
     }
     set setup [get_property $pin slack_max]
     set hold [get_property $pin slack_min]
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    insert_buffer -buffer_cell $master_name -load_pins $pin \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name hold_delay_$count -net_name hold_delay_${count}_net
-    puts "eco: hold delay cell $master_name before $name (setup slack $setup, hold slack $hold before)"
-    incr count
+    if {$setup < $setup_floor} {
+      puts "eco: no hold delay before $name: setup slack $setup ps, under $setup_floor ps"
+      incr skipped
+      continue
+    }
+    # beside the pin itself, which on a slice lies on its edge
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    for {set index 0} {$index < $cells} {incr index} {
+      insert_buffer -buffer_cell $master_name -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name hold_delay_$count -net_name hold_delay_${count}_net
+      incr count
+    }
+    puts "eco: $cells hold delay cells $master_name before $name (setup slack $setup, hold slack $hold before)"
   }
   set_dont_use $master_name
+  puts "eco: $count hold delay cells before [expr {[llength $entries] - $skipped}] pins; $skipped pins left for their setup slack"
 }
 set hold_pins [setting ECO_HOLD_PINS ""]
+set hold_file [setting ECO_HOLD_PINS_FILE ""]
+if {$hold_file ne ""} {
+  set input [open $hold_file]
+  foreach line [split [read $input] \n] {
+    set line [string trim [regsub {#.*$} $line ""]]
+    if {$line ne ""} {
+      lappend hold_pins $line
+    }
+  }
+  close $input
+}
 if {[llength $hold_pins]} {
-  delay_hold_pins $hold_pins [setting ECO_HOLD_DELAY_CELL HB1xp67_ASAP7_75t_L]
+  delay_hold_pins $hold_pins [setting ECO_HOLD_DELAY_CELL HB1xp67_ASAP7_75t_L] [setting ECO_HOLD_SETUP_FLOOR 50]
+}
+
+# Leaf clock nets whose registers lie far from their buffer. The global
+# router keeps only the tree's inner nets to the clock layers and lays a
+# leaf net on the signal layers: in top-21, the leaf buffer of a payload
+# clock gate at x 921 um reached two of its 12 registers 54 and 80 um away
+# over M1 to M4, and sign-off read 104.8 and 111.6 ps of slew at their clock
+# pins at TT, against 60. With ECO_CLOCK_SPLIT_DISTANCE set (um), every
+# register clock pin further than that from its leaf buffer moves to a copy
+# of the buffer placed among those pins; the copy is fed from the leaf
+# buffer's input net, an inner net of the tree, so the pins keep the leaf's
+# depth in buffers. Far pins within ECO_CLOCK_SPLIT_SPAN um of each other
+# share one copy.
+proc split_far_clock_sinks {distance span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$distance * $dbu}]
+  set reach [expr {$span * $dbu}]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set leaf 1
+    foreach iterm $sinks {
+      set master [[$iterm getInst] getMaster]
+      if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [$master getName]] || [$master isBlock]} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      lappend leaves [list $net $driver $sinks]
+    }
+  }
+  set count 0
+  set moved 0
+  foreach entry $leaves {
+    lassign $entry net driver sinks
+    lassign [$driver getAvgXY] ok x0 y0
+    set far {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] ok x y
+      if {abs($x - $x0) + abs($y - $y0) > $limit} {
+        lappend far [list $x $y $iterm]
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    # groups along x, each within the span of its first pin
+    set groups {}
+    set group {}
+    foreach pin [lsort -integer -index 0 $far] {
+      if {[llength $group] && abs([lindex $pin 0] - [lindex $group 0 0]) + abs([lindex $pin 1] - [lindex $group 0 1]) > $reach} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $pin
+    }
+    lappend groups $group
+    set source [$driver getInst]
+    set input [[$source findITerm A] getNet]
+    foreach group $groups {
+      set name clock_split_$count
+      set copy [odb::dbInst_create $block [$source getMaster] $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $output
+      set sum_x 0
+      set sum_y 0
+      set names {}
+      foreach pin $group {
+        lassign $pin x y iterm
+        $iterm disconnect
+        $iterm connect $output
+        incr sum_x $x
+        incr sum_y $y
+        lappend names [[$iterm getInst] getName]
+        incr moved
+      }
+      set x [expr {$sum_x / [llength $group] - [[$source getMaster] getWidth] / 2}]
+      set y [expr {$sum_y / [llength $group]}]
+      set row [[[$source getMaster] getSite] getHeight]
+      $copy setLocation $x [expr {$y / $row * $row}]
+      $copy setPlacementStatus PLACED
+      puts [format "eco: clock split %s: %d registers of %s (buffer %s at %.1f, %.1f um) onto %s at %.1f, %.1f um: %s" \
+        $name [llength $group] [$net getName] [$source getName] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+        [[$copy getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [join $names " "]]
+      incr count
+    }
+  }
+  puts "eco: $count leaf clock buffers copied for $moved registers further than $distance um from their leaf buffer"
+}
+set split_distance [setting ECO_CLOCK_SPLIT_DISTANCE ""]
+if {$split_distance ne ""} {
+  split_far_clock_sinks $split_distance [setting ECO_CLOCK_SPLIT_SPAN 30]
 }
 global_connect
 
