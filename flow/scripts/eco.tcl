@@ -312,8 +312,20 @@ proc delay_hold_pins {entries master_name setup_floor} {
     if {![string is integer -strict $cells] || $cells < 1} {
       error "eco: '$entry' is no pin and number of hold delay cells"
     }
-    # brackets in a name are bus indices, not a pattern
-    set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+    # brackets are bus indices of a slice's pin, which the plain name
+    # finds, or part of a flattened register's name, which needs them
+    # escaped; either way the pin found must bear the name
+    set pin {}
+    foreach pattern [list $name [string map [list "\[" "\\\[" "\]" "\\\]"] $name]] {
+      foreach candidate [get_pins -quiet $pattern] {
+        if {[string map {\\ {}} [get_full_name $candidate]] eq $name} {
+          set pin $candidate
+        }
+      }
+      if {[llength $pin]} {
+        break
+      }
+    }
     if {[llength $pin] != 1} {
       error "eco: no pin $name for a hold delay cell"
     }
