@@ -591,51 +591,60 @@ netlist with slice-13's: 6,771 to 6,784 flip-flops a chain, 6,912 shifts
 Sign-off and what is not signed off
 -----------------------------------
 
-Both levels are signed off by the ``signoff`` command in one ``make
-signoff`` from a clean checkout of commit ``8c84427`` with an empty build
-folder, the release (the README, Release 1.0).
+Both levels are signed off by the ``signoff`` command: the slice
+(slice-20) in ``make signoff`` of commit ``6b80f28``, the top (top-21b) on
+the top of that run after a second ECO round (``make top-eco2`` at commit
+``1da8e2e``), which copies leaf clock buffers beside far registers and puts
+delay cells before the hold pins that flat timing of the first round read
+under 2.5 ps (the README, Reset release and export count repair). No single
+``make signoff`` of the final commit was run. Release 1.0 (commit
+``8c84427``, top-16 and slice-15) predates the top's RTL repair.
 
-The slice (slice-15, byte-identical to slice-13 and slice-14) passes its
-sign-off, **SIGNOFF PASS**, 29 checks: setup +30.2 ps, hold +1.0 ps, drop
-0.47% on VDD at burst-storm power.
+The slice (slice-20, whose figures are slice-19's) passes its sign-off,
+**SIGNOFF PASS**, 29 checks: setup +13.8 ps, hold +5.5 ps, drop 0.36% on
+VDD at burst-storm power.
 
-.. list-table:: The top, top-16 (SIGNOFF PASS, 30 checks)
+.. list-table:: The top, top-21b (SIGNOFF PASS, 29 checks)
    :header-rows: 1
 
    * - Item
      - Figure
    * - setup, SS / TT / FF
-     - +6.2 / +156.6 / +211.2 ps
+     - +21.0 / +139.1 / +194.5 ps
    * - hold, SS / TT / FF
-     - +21.2 / +12.7 / +7.1 ps, both modes
-   * - port register skew against 45 ps, SS
-     - 31.2 ps (``core_clk``), 16.4 ps (``cfg_clk``)
+     - +16.4 / +8.6 / +2.8 ps, both modes
+   * - port register skew, SS
+     - 25.4 ps against 45.45 ps (``core_clk``), 15.1 ps against 90.9 ps
+       (``cfg_clk``)
    * - clock slew against 60 ps, TT
-     - 49.0 ps
+     - 34.6 ps
    * - power at SS, burst-storm workload
-     - 240.8 mW, most of it the register files
+     - 236.2 mW, most of it the register files
    * - static drop against 1.8%
-     - 1.53% on VDD, 0.90% on VSS
+     - 1.49% on VDD, 0.88% on VSS
    * - equivalence, RTL, gate-level bench, structure, electrical,
        crossings, clocks, lvs, drc, levels, lock
      - pass
 
 The mean clock arrival at the port registers, which the timing views carry
-and the port budgets count from, is 571.6 / 449.0 / 378.3 ps for
-``core_clk`` and 579.1 / 452.4 / 379.9 ps for ``cfg_clk`` at SS / TT / FF
-(top-16's sign-off). On top-14, whose tree top-16 shares, the top's Liberty
-models gave the clock to ``m_axis_tvalid`` as 832.4 / 633.1 / 518.6 ps
-(``make handoff`` at ``96c21d3``); ``make handoff`` built and checked the
-views of top-16 as well, and that arc was not read from them.
+and the port budgets count from, is 606.6 / 475.8 / 400.4 ps for
+``core_clk`` and 607.9 / 479.2 / 405.6 ps for ``cfg_clk`` at SS / TT / FF
+(top-21b's sign-off). No ``make handoff`` was run on top-21b, so its
+Liberty models' arcs were not read.
 
-Flat timing of both levels (top-16 with slice-15) passes in both modes at
-every corner, worst hold +2.7 ps at FF.
+Flat timing of both levels (top-21b with slice-20) passes in both modes at
+every corner: worst setup +13.9 ps at SS, worst hold +2.4 ps at FF. It
+takes the port clock from the register nearest the mean of all the
+engine's registers, most of them the slices', which at FF is about 28 ps
+before the top's mean; the top's own sign-off takes it from the top's
+registers. The second ECO round's delay cells are what make the input
+port paths pass in both views.
 
 Not met, or failing the project's own checks:
 
-* The slice's utilization is 53.7% against the 52% target within 1.5
-  points.
-* The top's setup margin at SS is 6.2 ps.
+* The slice's utilization is 52.80% against the 52% target within 1.5
+  points; the project's targets check holds it to 52.0% and fails.
+* The top's hold margin at FF is 2.8 ps at sign-off and 2.4 ps flat.
 
 Capture with ``test_mode`` high and ``scan_en`` low has no constraints and
 is not timed, and no fault coverage was measured. Antennas are not checked,

@@ -316,8 +316,8 @@ $(saida_mbt_OUT)/eco/saida_mbt.def $(saida_mbt_OUT)/eco/saida_mbt.spef $(saida_m
 # RSZ-0074 (a net's global route tree reached one of its two pins). Sizing
 # alone took top-12's ECO database from -0.7 ps to +25.1 ps on estimates,
 # with 142 cells resized and 950 nets rewired, and to -0.8 ps once rerouted
-# and extracted (top-12b): the round gains only on estimates, so it is no
-# default stage (make top-eco2, TOP_STAGE=eco2).
+# and extracted (top-12b): sizing alone gains only on estimates, and the
+# round now runs with no repair (saida_mbt_ECO2_REPAIR below).
 saida_mbt_ECO2_SETUP_ARGS := -skip_buffering -skip_buffer_removal -skip_gate_cloning
 # The round can instead put delay cells in front of listed hold pins and
 # repair nothing else (saida_mbt_ECO2_REPAIR none). Top-21's sign-off read
@@ -327,10 +327,11 @@ saida_mbt_ECO2_SETUP_ARGS := -skip_buffering -skip_buffer_removal -skip_gate_clo
 # left that endpoint at its own view's +3.9 ps. Flat timing of top-21 at FF
 # read that miss and 113 more, on paths from input ports: it takes the port
 # clock from the register nearest the mean of every register of the engine,
-# mostly the slices' (353.7 ps at FF), and the export's registers capture
-# at about 436 ps, and the slices' lane registers up to about 45 ps after
-# the mean, so that m_axis_tready into export_valid read -9.9 ps and
-# smp_depth[629] into slice 7 -2.8 ps. The list (flow/top/eco2_hold_pins.txt,
+# mostly the slices' (353.7 ps at FF as the hold check launches it), and
+# the export's registers capture at about 436 ps and the slices' lane
+# registers at up to about 398 ps, so that m_axis_tready into export_valid
+# read -9.9 ps and smp_depth[629] into slice 7 -2.8 ps; top-21b, the
+# round's result, passed sign-off and flat timing. The list (flow/top/eco2_hold_pins.txt,
 # written by make top-eco2-hold-pins) holds every hold endpoint of that
 # flat timing under 2.5 ps, each as the top-level pin ahead of it. It holds
 # for top-21's database: a rebuilt top can miss elsewhere, since the tree
@@ -343,8 +344,9 @@ saida_mbt_ECO2_HOLD_DELAY_CELL := HB1xp67_ASAP7_75t_L
 # 30 um of each other share one copy (ECO_CLOCK_SPLIT_DISTANCE in
 # flow/scripts/eco.tcl). Top-21's sign-off read six register clock pins over
 # the 60 ps slew limit at TT, up to 111.6 ps, all on leaf nets that reach
-# 56 to 84 um; on top-21's ECO database the setting copies five leaf
-# buffers for nine registers.
+# 54 to 84 um, which the router laid on M1 to M4; on top-21's ECO database
+# the setting copies five leaf buffers for nine registers, and top-21b's
+# sign-off read 34.6 ps.
 saida_mbt_ECO2_CLOCK_SPLIT_DISTANCE := 45
 saida_mbt_ECO2_CLOCK_SPLIT_SPAN := 30
 $(saida_mbt_OUT)/eco2/inputs.sha: FORCE
@@ -403,8 +405,10 @@ top-groute: $(saida_mbt_OUT)/route/saida_mbt_grt.odb
 top-route: $(saida_mbt_OUT)/final/saida_mbt.odb
 top-eco: $(saida_mbt_OUT)/eco/saida_mbt.odb
 top-eco2: $(saida_mbt_OUT)/eco2/saida_mbt.odb
-# the stage that is streamed out and signed off: the ECO's (see eco2's rule)
-TOP_STAGE ?= eco
+# the stage that is streamed out and signed off: the second ECO round's,
+# whose delay cells and clock buffer copies top-21b's sign-off passed with
+# (see eco2's rule); TOP_STAGE=eco takes the first round's
+TOP_STAGE ?= eco2
 top-gds: $(saida_mbt_OUT)/$(TOP_STAGE)/saida_mbt.gds $(saida_mbt_OUT)/$(TOP_STAGE)/saida_mbt.png
 
 # the README's small picture of the top's last stage: the viewer draws no

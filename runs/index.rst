@@ -544,6 +544,15 @@ and macros over the core).
      - 0
      - 0 (detailed route)
      -
+   * - top-21b
+     - ``1da8e2e``, ``make top-eco2`` on top-21's ECO database: 5 leaf clock buffer copies for 9 far registers, 253 hold delay cells before 252 pins from flat timing of top-21
+     - second ECO round, GDS, whole sign-off: SIGNOFF PASS, 29 checks; flat timing passes
+     - +21.0 (sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     -
    * - area-13
      - ``e135aad`` with the change: placement density 0.70
      - clock tree, from slice-15's floorplan
@@ -564,7 +573,7 @@ Records:
 * ``slice_area.rst`` (area-1 to area-13): the slice's area by class at the
   tree stage and the attempts to bring it under 52.0%, with their tables in
   ``reports/area_runs_tree_stage.txt``
-* ``top_backend.rst`` (top-3 to top-21): the top's clock trees, routing,
+* ``top_backend.rst`` (top-3 to top-21b): the top's clock trees, routing,
   RTL and scan changes and whole sign-off runs, and the trials on top-9c's
   databases (clock gate copies, repair at global route)
 * ``power.rst`` (top-6, top-7, slice-8): static drop per rail at each level
@@ -644,6 +653,11 @@ Records:
 * ``reports/slice-20_signoff.txt``, ``reports/top-21_signoff.txt``: the two
   levels of that run, with the top's stage times, flow timing, ECO, whole
   sign-off, the clock pins over the slew limit and the stopped second round
+* ``reports/top-21b_signoff.txt``: top-21b's second ECO round and its whole
+  sign-off; ``reports/top-21b_checks.txt``: flat timing, scan shift and the
+  targets check on it with slice-20
+* ``reports/ci_1da8e2e.txt``: ``.ci/run`` from a clean worktree of commit
+  ``1da8e2e`` with an empty HOME on seven cores: 18 steps passed, 11 minutes
 * ``reports/make_signoff_8c84427.txt``: ``make signoff`` from a clean
   checkout of commit ``8c84427`` with an empty build folder (slice-15,
   top-16), 4 hours 1 minute: step and tool times, both sign-off verdicts,

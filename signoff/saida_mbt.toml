@@ -2,10 +2,10 @@ include = ["signoff/saida_mbt.limits.toml", "signoff/saida_mbt.bumps.toml"]
 design = "designs/saida_mbt.json"
 patience = 4
 
-# the database that is signed off: the ECO stage's (eco) by default, the
-# second round's (eco2) or the routed one (final)
+# the database that is signed off: the second ECO round's (eco2) by
+# default, the first round's (eco) or the routed one (final)
 [vars]
-stage = "eco"
+stage = "eco2"
 # the build folders of the two levels, for runs kept beside the default ones
 top = "build/saida_mbt"
 slice = "build/saida_slice"

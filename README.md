@@ -12,10 +12,10 @@ and a bump-fed power grid.
 
 ![the top level](runs/saida_mbt_small.png)
 
-The routed top of run top-16 after its ECO (`make readme-image`): the
-eight slices in a row along the north edge, drawn as blocks, the band of
-merge nodes, timestamp and control stages below them, and the export and
-register block at the east end. `runs/saida_mbt_routed.png` is the same
+The routed top of run top-21b after its second ECO round (`make
+readme-image`): the eight slices in a row along the north edge, drawn as
+blocks, the band of merge nodes, timestamp and control stages below them,
+and the export and register block at the east end. `runs/saida_mbt_routed.png` is the same
 picture at full size.
 
 The specification is `doc/plan.rst`, the port and register reference is
@@ -60,10 +60,14 @@ plan's size estimates (`runs/slice_size.rst`).
 
 The top's RTL changed after release 1.0, for three faults of its reset
 release and export count (see Reset release and export count repair). Its
-new layout, top-21, on the unchanged slice (slice-20, SIGNOFF PASS), is not
-signed off: one hold endpoint at FF (-3.8 ps) and the clock slew at TT
-(111.6 ps) fail. The rest of this section and the table above are release
-1.0's, whose RTL the top no longer has.
+new layout, top-21b, on the unchanged slice (slice-20), gives **SIGNOFF
+PASS** at both levels: the slice with 29 checks, the top with 29 (setup
++21.0 ps at SS, hold +2.8 ps at FF). Flat timing of the two passes in both
+modes at every corner (worst hold +2.4 ps at FF). Top-21b is top-21, from
+`make signoff` of commit `6b80f28`, after a second ECO round (`make
+top-eco2` at `1da8e2e`); no single `make signoff` of the final commit was
+run. The rest of this section and the table above are release 1.0's,
+whose RTL the top no longer has.
 
 Release 1.0: one `make signoff` from a clean checkout of commit `8c84427` with an empty
 build folder ran in 4 hours 1 minute and gave **SIGNOFF PASS** at both
@@ -111,8 +115,8 @@ Open:
   worst paths about 40 ps better than their extracted wires (top-12b).
 * The top's insertion delay at SS is 572 ps, over the aim of half the
   period: a slice's pin is about 640 um of wire from the clock pin.
-* `runs/signoff.csv` holds top-20's figures (recorded from its ECO database
-  in release 1.1's run) and slice-17's, which slice-19 repeats.
+* `runs/signoff.csv` holds top-21b's figures (written by its sign-off run)
+  and slice-17's, which slice-19 and slice-20 repeat.
 
 ## Release 1.0
 
@@ -158,47 +162,58 @@ synchronizer's first stage (the sign-off bench may not reach inside the
 design, and its mutant runs could not build one that did). The interface,
 the plan and the design review say what the repaired design does. The top
 was rebuilt on the unchanged slice by `make signoff` of commit `6b80f28`
-(slice-20, top-21, `runs/top_backend.rst`).
+(slice-20, top-21), and top-21's ECO database then took a second ECO
+round, `make top-eco2` at commit `1da8e2e` (top-21b, `runs/top_backend.rst`).
 
 | Level | Verdict | Setup / hold (sign-off) | Run |
 |---|---|---|---|
 | `saida_slice` | SIGNOFF PASS, 29 checks | +13.8 ps at SS / +5.5 ps at FF | slice-20 (slice-19's figures) |
-| `saida_mbt` | SIGNOFF FAIL on slack and clocks, 28 checks pass, electrical, equivalence, record and drc included | +21.2 ps at SS / -3.8 ps at FF | top-21 |
+| `saida_mbt` | SIGNOFF PASS, 29 checks (record not applicable: the run wrote `runs/signoff.csv`) | +21.0 ps at SS / +2.8 ps at FF | top-21b |
 
-* Top-21's hold miss is one endpoint at FF: -3.8 ps from `g_band[3]`'s
-  head register into `g_band[4]`'s spare register, whose clock comes 72 ps
-  after the launch clock. The ECO's hold repair, with its 45 ps setup
-  margin, had left it at +3.9 ps in its own view.
-* Its clock slew is 111.6 ps at TT against 60 ps, on 6 sink pins of long
-  leaf nets behind two payload clock gates (`u_ctl_bridge`'s, whose leaf
-  buffer drives registers up to 80 um away, and `g_band[2]`'s control
-  stage). SS and FF pass. Why these sinks lie so far from their leaf
-  buffers in this run was not traced.
-* A second ECO round with a delay cell before the hold endpoint (`make
-  top-eco2`, commit `50768ab`, 162.8 ps of setup slack at that pin) was
-  started and stopped in its detailed route, since the clock slew miss
-  needs a change of its own (a clock buffer beside the far sinks, or leaf
-  clusters that follow them). Neither was run, so the top is not signed off.
-* Top-20's slew miss is gone: the ECO's slew repair after its hold repair
-  fixed 5 nets (4 buffers, 1 resize), and the electrical check passes.
-  Setup +21.2 / +139.0 / +194.7 ps and hold +17.1 / +7.8 / -3.8 ps at SS /
-  TT / FF; port register skew 25.3 ps; 236.2 mW; drop 1.49% on VDD.
+* Top-21b: setup +21.0 / +139.1 / +194.5 ps and hold +16.4 / +8.6 / +2.8
+  ps at SS / TT / FF; clock slew 34.6 ps at TT; port register skew 25.4
+  ps; 236.2 mW; drop 1.49% on VDD; no drc marker
+  (`runs/reports/top-21b_signoff.txt`).
+* Top-21 had failed sign-off on two items. Its clock slew was 111.6 ps at
+  TT against 60 ps, on six register clock pins 54 to 80 um from their leaf
+  buffers, whose leaf nets the router laid on M1 to M4. Its one hold miss
+  was -3.8 ps at FF from `g_band[3]`'s head register into `g_band[4]`'s
+  spare register, which the ECO's hold repair had left at +3.9 ps in its
+  own view. Flat timing of top-21 also failed 114 hold endpoints at FF, 113
+  of them on paths from input ports (-9.9 ps from `m_axis_tready` into
+  `export_valid`; 103 sample bits into the slices' lane registers, to
+  -2.8 ps): flat, the port clock is taken from the register nearest the
+  mean of all the engine's registers, mostly the slices', where the top's
+  own sign-off takes it from the top's registers, later.
+* The second round (`saida_mbt_ECO2_*` in `flow/saida_mbt.mk`) moves every
+  register more than 45 um from its leaf clock buffer onto a copy of that
+  buffer placed among them (5 copies for 9 registers), and puts 253 HB1xp67
+  delay cells before the 252 hold pins that flat timing of top-21 read
+  under 2.5 ps (`flow/top/eco2_hold_pins.txt`, written by `make
+  top-eco2-hold-pins`). It repairs nothing else; it took 64 minutes and
+  routed with no violation. The list belongs to top-21's database: a
+  rebuilt top, whose tree stage does not repeat bit for bit, may need
+  another.
+* The project's checks on top-21b with slice-20: flat timing passes in both
+  modes at every corner (worst setup +13.9 ps at SS, worst hold +2.4 ps at
+  FF), the scan shift passes (8 chains), and the targets check fails on the
+  slice's utilization alone, 52.80% (`runs/reports/top-21b_checks.txt`).
+  The reset four-state simulation and the configuration reset release bench
+  passed in the same `make signoff` of `6b80f28` and in CI of `1da8e2e`,
+  the RTL being unchanged since.
+* What was not run: a `make signoff` of the final commit. The top's second
+  round is now its signed-off stage (`TOP_STAGE` and the sign-off
+  configuration's `stage` are `eco2`). `flow/scripts/eco.tcl` changed after
+  the ECO rounds of `6b80f28`'s run (the new steps act only when the
+  second round's settings are given), so such a run would rerun both
+  levels' ECOs.
 * The first `make signoff`, of `566f1cc`, stopped in the top's tree stage
   on RSZ-3006: the stage held every clock gate, and the long-wire repair
   could not buffer a held gate's enable. Commit `6b80f28` holds the tree's
-  buffers alone and keeps the gates from swaps with `dont_use`.
-* The slice stages of that run were built at `c8313b0`, whose slice inputs
-  are those of `6b80f28`. Commit `50768ab` changes `eco.tcl`, so a `make
-  signoff` of it would rerun both levels' ECOs; the new step acts only with
-  a list of hold pins, which the default stages do not give.
-* The project's checks of the second run: the reset four-state simulation,
-  the configuration reset release bench and the scan shift (8 chains) pass.
-  Flat timing passes at SS and TT in both modes and fails hold at FF on
-  input ports of the export and the timestamp (-9.9 ps from
-  `m_axis_tready` to `export_valid`, -5.3 ps to `export_pair`, -5.1 ps from
-  `ts_value[46]`); top-20's flat timing had passed. The targets check fails
-  on the slice's utilization alone (52.80%). The run ended 8 passed, 3
-  failed (`runs/reports/make_signoff_6b80f28.txt`).
+  buffers alone and keeps the gates from swaps with `dont_use`. That run
+  (`runs/reports/make_signoff_6b80f28.txt`) ended 8 passed, 3 failed: the
+  top's sign-off, flat timing and the targets check. Its slice stages were
+  built at `c8313b0`, whose slice inputs are those of `6b80f28`.
 
 ## Release 1.1 (deferred)
 
@@ -285,7 +300,9 @@ to `build/stage_times.log`.
 | `make slice-views` | slice abstract LEF and Liberty at SS, TT and FF, one corner a session, from the ECO's database (`VIEWS_FROM=final` or `place` for earlier ones) |
 | `make top-place` | top level through placement (`build/saida_mbt`) |
 | `make top-cts`, `top-hold`, `top-groute`, `top-route`, `top-eco` | top: clock spine and setup repair at SS, hold repair with both corners then the crossings at FF, global route, detailed route, ECO |
-| `make top-gds` | top GDS with the slice merged in (`TOP_STAGE=final` for the routed database) |
+| `make top-eco2` | top: the second ECO round, with copies of leaf clock buffers beside far registers and delay cells before the pins of `flow/top/eco2_hold_pins.txt` |
+| `make top-eco2-hold-pins` | writes `flow/top/eco2_hold_pins.txt` from flat timing at FF of the views in `build/signoff` (`HOLD_PINS_RUN` names their run) |
+| `make top-gds` | top GDS with the slice merged in, of the second ECO round (`TOP_STAGE=eco` for the first, `final` for the routed database) |
 | `make handoff` | hand-off views in `build/handoff/` from each level's last database (`TOP_STAGE=final` or `SLICE_STAGE=final` for a routed one): the top's GDS with the slice merged in, its abstract LEF and its Liberty at SS, TT and FF, one corner a session, each level's netlist and SPEF of each corner, and the SDC of each mode, then checks them (`make handoff-bad` must fail) |
 | `make power-p2p` | point-to-point resistance from the bumps to every register file on the routed grids (`make power-p2p-bad` must fail) |
 | `make signoff` | every level to GDS, the `signoff` command and the project's own scripts, the slice's sign-off beside the top's flow |
@@ -323,14 +340,17 @@ a slice flow on the other seven, passed all 14 steps in 912 s
 The same from commit `e135aad` passed all 16 steps in about 10 minutes
 beside a `make signoff` (`runs/reports/ci_e135aad.txt`). The same from commit
 `befcedd` passed all 16 steps in about 10.5 minutes on eight cores beside
-the slice flow of a `make signoff` (`runs/reports/ci_befcedd.txt`).
+the slice flow of a `make signoff` (`runs/reports/ci_befcedd.txt`). From
+commit `1da8e2e`, with an empty HOME on seven cores beside the top's second
+ECO round, all 18 steps passed in 10 min 37 s (`runs/reports/ci_1da8e2e.txt`).
 
 ## Sign-off
 
 `signoff/saida_slice.toml` and `signoff/saida_mbt.toml` configure the
 `signoff` command for the two levels, with the specification's limits in
-`signoff/*.limits.toml`. Each judges its level's ECO database by default;
-`-D stage=final` judges the routed one before the ECO, and `-D slice=...`
+`signoff/*.limits.toml`. Each judges its level's last ECO database by
+default (the top's second round, `eco2`); `-D stage=eco` judges the top's
+first round, `-D stage=final` the routed one before the ECO, and `-D slice=...`
 or `-D top=...` a build folder other than `build/saida_slice` or
 `build/saida_mbt`. `make ci` runs its design, bench, coverage and mutant
 checks at both levels, the slice flow through global placement, its early
