@@ -604,7 +604,7 @@ The slice (slice-20, whose figures are slice-19's) passes its sign-off,
 **SIGNOFF PASS**, 29 checks: setup +13.8 ps, hold +5.5 ps, drop 0.36% on
 VDD at burst-storm power.
 
-.. list-table:: The top, top-21b (SIGNOFF PASS, 29 checks)
+.. list-table:: The top, top-21b (SIGNOFF PASS, 30 checks)
    :header-rows: 1
 
    * - Item
@@ -623,7 +623,7 @@ VDD at burst-storm power.
    * - static drop against 1.8%
      - 1.49% on VDD, 0.88% on VSS
    * - equivalence, RTL, gate-level bench, structure, electrical,
-       crossings, clocks, lvs, drc, levels, lock
+       crossings, clocks, lvs, drc, levels, lock, record
      - pass
 
 The mean clock arrival at the port registers, which the timing views carry

@@ -546,7 +546,7 @@ and macros over the core).
      -
    * - top-21b
      - ``1da8e2e``, ``make top-eco2`` on top-21's ECO database: 5 leaf clock buffer copies for 9 far registers, 253 hold delay cells before 252 pins from flat timing of top-21
-     - second ECO round, GDS, whole sign-off: SIGNOFF PASS, 29 checks; flat timing passes
+     - second ECO round, GDS, whole sign-off: SIGNOFF PASS, 30 checks; flat timing passes
      - +21.0 (sign-off)
      - 0
      - +2.8 (sign-off)
@@ -655,9 +655,12 @@ Records:
   sign-off, the clock pins over the slew limit and the stopped second round
 * ``reports/top-21b_signoff.txt``: top-21b's second ECO round and its whole
   sign-off; ``reports/top-21b_checks.txt``: flat timing, scan shift and the
-  targets check on it with slice-20
+  targets check on it with slice-20; ``reports/top-21b_signoff_6e4f660.txt``:
+  its second sign-off run, with the configuration of ``6e4f660``
 * ``reports/ci_1da8e2e.txt``: ``.ci/run`` from a clean worktree of commit
   ``1da8e2e`` with an empty HOME on seven cores: 18 steps passed, 11 minutes
+* ``reports/ci_6e4f660.txt``: the same from commit ``6e4f660`` on five
+  cores: 18 steps passed, 942 s
 * ``reports/make_signoff_8c84427.txt``: ``make signoff`` from a clean
   checkout of commit ``8c84427`` with an empty build folder (slice-15,
   top-16), 4 hours 1 minute: step and tool times, both sign-off verdicts,

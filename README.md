@@ -61,8 +61,9 @@ plan's size estimates (`runs/slice_size.rst`).
 The top's RTL changed after release 1.0, for three faults of its reset
 release and export count (see Reset release and export count repair). Its
 new layout, top-21b, on the unchanged slice (slice-20), gives **SIGNOFF
-PASS** at both levels: the slice with 29 checks, the top with 29 (setup
-+21.0 ps at SS, hold +2.8 ps at FF). Flat timing of the two passes in both
+PASS** at both levels: the slice with 29 checks, the top with 30, record
+included (setup +21.0 ps at SS, hold +2.8 ps at FF;
+`runs/reports/top-21b_signoff_6e4f660.txt`). Flat timing of the two passes in both
 modes at every corner (worst hold +2.4 ps at FF). Top-21b is top-21, from
 `make signoff` of commit `6b80f28`, after a second ECO round (`make
 top-eco2` at `1da8e2e`); no single `make signoff` of the final commit was
@@ -168,12 +169,15 @@ round, `make top-eco2` at commit `1da8e2e` (top-21b, `runs/top_backend.rst`).
 | Level | Verdict | Setup / hold (sign-off) | Run |
 |---|---|---|---|
 | `saida_slice` | SIGNOFF PASS, 29 checks | +13.8 ps at SS / +5.5 ps at FF | slice-20 (slice-19's figures) |
-| `saida_mbt` | SIGNOFF PASS, 29 checks (record not applicable: the run wrote `runs/signoff.csv`) | +21.0 ps at SS / +2.8 ps at FF | top-21b |
+| `saida_mbt` | SIGNOFF PASS, 30 checks, record included | +21.0 ps at SS / +2.8 ps at FF | top-21b |
 
 * Top-21b: setup +21.0 / +139.1 / +194.5 ps and hold +16.4 / +8.6 / +2.8
   ps at SS / TT / FF; clock slew 34.6 ps at TT; port register skew 25.4
-  ps; 236.2 mW; drop 1.49% on VDD; no drc marker
-  (`runs/reports/top-21b_signoff.txt`).
+  ps; 236.2 mW; drop 1.49% on VDD; no drc marker. The first sign-off run
+  (`-D stage=eco2 --record`) passed 29 checks and wrote `runs/signoff.csv`
+  (`runs/reports/top-21b_signoff.txt`); a second, with the configuration of
+  commit `6e4f660`, whose default stage is `eco2`, passed 30 with record
+  (`runs/reports/top-21b_signoff_6e4f660.txt`).
 * Top-21 had failed sign-off on two items. Its clock slew was 111.6 ps at
   TT against 60 ps, on six register clock pins 54 to 80 um from their leaf
   buffers, whose leaf nets the router laid on M1 to M4. Its one hold miss
@@ -342,7 +346,9 @@ beside a `make signoff` (`runs/reports/ci_e135aad.txt`). The same from commit
 `befcedd` passed all 16 steps in about 10.5 minutes on eight cores beside
 the slice flow of a `make signoff` (`runs/reports/ci_befcedd.txt`). From
 commit `1da8e2e`, with an empty HOME on seven cores beside the top's second
-ECO round, all 18 steps passed in 10 min 37 s (`runs/reports/ci_1da8e2e.txt`).
+ECO round, all 18 steps passed in 10 min 37 s (`runs/reports/ci_1da8e2e.txt`),
+and from commit `6e4f660` on five cores beside a sign-off run in 942 s
+(`runs/reports/ci_6e4f660.txt`).
 
 ## Sign-off
 
