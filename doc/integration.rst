@@ -629,8 +629,9 @@ VDD at burst-storm power.
 The mean clock arrival at the port registers, which the timing views carry
 and the port budgets count from, is 606.6 / 475.8 / 400.4 ps for
 ``core_clk`` and 607.9 / 479.2 / 405.6 ps for ``cfg_clk`` at SS / TT / FF
-(top-21b's sign-off). No ``make handoff`` was run on top-21b, so its
-Liberty models' arcs were not read.
+(top-21b's sign-off). ``make handoff`` built and checked every view of
+top-21b and slice-20; the top's Liberty models give the clock to
+``m_axis_tvalid`` as 897.6 / 688.8 / 568.7 ps at SS / TT / FF.
 
 Flat timing of both levels (top-21b with slice-20) passes in both modes at
 every corner: worst setup +13.9 ps at SS, worst hold +2.4 ps at FF. It

@@ -656,7 +656,8 @@ Records:
 * ``reports/top-21b_signoff.txt``: top-21b's second ECO round and its whole
   sign-off; ``reports/top-21b_checks.txt``: flat timing, scan shift and the
   targets check on it with slice-20; ``reports/top-21b_signoff_6e4f660.txt``:
-  its second sign-off run, with the configuration of ``6e4f660``
+  its second sign-off run, with the configuration of ``6e4f660``;
+  ``reports/top-21b_handoff.txt``: ``make handoff`` on top-21b and slice-20
 * ``reports/ci_1da8e2e.txt``: ``.ci/run`` from a clean worktree of commit
   ``1da8e2e`` with an empty HOME on seven cores: 18 steps passed, 11 minutes
 * ``reports/ci_6e4f660.txt``: the same from commit ``6e4f660`` on five

@@ -205,6 +205,8 @@ round, `make top-eco2` at commit `1da8e2e` (top-21b, `runs/top_backend.rst`).
   The reset four-state simulation and the configuration reset release bench
   passed in the same `make signoff` of `6b80f28` and in CI of `1da8e2e`,
   the RTL being unchanged since.
+* `make handoff` built and checked every view of top-21b and slice-20
+  (`runs/reports/top-21b_handoff.txt`).
 * What was not run: a `make signoff` of the final commit. The top's second
   round is now its signed-off stage (`TOP_STAGE` and the sign-off
   configuration's `stage` are `eco2`). `flow/scripts/eco.tcl` changed after
