@@ -147,7 +147,12 @@ stage the insertion delay at SS was about 326 ps to a slice's pin and
 546 ps on average to a register, with the registers' arrivals spread over
 66.9 ps; at global route, after repair, 353 to 368 ps to the slice pins and
 589 ps to a register, spread 78.0 ps. That is more than the aim of half the
-period. No clock net is repaired after the balancing.
+period. No clock net is repaired after the balancing, with one exception:
+the global router keeps only the tree's inner nets on the clock layers and
+lays leaf nets on the signal layers, so the top's second ECO round moves
+every register that lies more than 45 um from its leaf buffer onto a copy
+of that buffer placed among such registers, fed from the leaf buffer's
+input net.
 
 Slice pipeline
 --------------
