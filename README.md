@@ -213,6 +213,11 @@ round, `make top-eco2` at commit `1da8e2e` (top-21b, `runs/top_backend.rst`).
   the ECO rounds of `6b80f28`'s run (the new steps act only when the
   second round's settings are given), so such a run would rerun both
   levels' ECOs.
+* Weaknesses of this result: the hold margin at FF is +2.8 ps at sign-off
+  and +2.4 ps flat; the top's sign-off and flat timing take the port clock
+  from different registers, so a port hold miss can show in flat timing
+  alone; and the tree stage still leaves registers up to 84 um from their
+  leaf buffer, which only the second round mends.
 * The first `make signoff`, of `566f1cc`, stopped in the top's tree stage
   on RSZ-3006: the stage held every clock gate, and the long-wire repair
   could not buffer a held gate's enable. Commit `6b80f28` holds the tree's
