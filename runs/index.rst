@@ -662,6 +662,8 @@ Records:
   ``1da8e2e`` with an empty HOME on seven cores: 18 steps passed, 11 minutes
 * ``reports/ci_6e4f660.txt``: the same from commit ``6e4f660`` on five
   cores: 18 steps passed, 942 s
+* ``reports/ci_e59f78c.txt``: the same from commit ``e59f78c`` on fifteen
+  cores: 18 steps passed, 461 s
 * ``reports/make_signoff_8c84427.txt``: ``make signoff`` from a clean
   checkout of commit ``8c84427`` with an empty build folder (slice-15,
   top-16), 4 hours 1 minute: step and tool times, both sign-off verdicts,

@@ -354,8 +354,9 @@ beside a `make signoff` (`runs/reports/ci_e135aad.txt`). The same from commit
 the slice flow of a `make signoff` (`runs/reports/ci_befcedd.txt`). From
 commit `1da8e2e`, with an empty HOME on seven cores beside the top's second
 ECO round, all 18 steps passed in 10 min 37 s (`runs/reports/ci_1da8e2e.txt`),
-and from commit `6e4f660` on five cores beside a sign-off run in 942 s
-(`runs/reports/ci_6e4f660.txt`).
+from commit `6e4f660` on five cores beside a sign-off run in 942 s
+(`runs/reports/ci_6e4f660.txt`), and from commit `e59f78c` on fifteen cores
+in 461 s (`runs/reports/ci_e59f78c.txt`).
 
 ## Sign-off
 
