@@ -270,8 +270,9 @@ leaves the other running:
    * - ``core_rst_n`` alone
      - Samples are ignored and no records leave until ``smp_ready`` rises
        again, after the slices have rewritten their banks and received the
-       profile table. The AXI4-Lite port stays up, an operation in flight
-       that needs the core domain ends with SLVERR, and new ones wait. Queue
+       profile table. The AXI4-Lite port stays up, and an operation that
+       needs the core domain ends with SLVERR or waits for ``STATUS`` bit 0,
+       by the rule of the interface document (Register operations). Queue
        profiles and the profile table are kept.
    * - ``cfg_rst_n`` alone
      - Sample processing and export go on. The AXI4-Lite slave drops an

@@ -561,8 +561,9 @@ Where requests meet
    * - profile write and samples judged against that profile
      - the old threshold before the slice's edge, the new one from it
        (Register operations)
-   * - profile write while the table is sent again after a core reset
-     - answered at once, or after the resend (Register operations)
+   * - profile write during a core reset or the resend after it
+     - answered 4 ``cfg_clk`` cycles after the handshake, or after the
+       resend, by its ``S+4`` (Register operations)
    * - ``STATUS`` or counter read against traffic
      - the value at the operation's edge (Register operations)
    * - core reset against a register operation in flight
