@@ -11,7 +11,9 @@ PIN := $(if $(CPUS),taskset -c $(CPUS))
 # every tool run appends its wall time and target to one file
 STAGE_TIMES = /usr/bin/time -a -o $(BUILD)/stage_times.log -f "%e s $@"
 YOSYS = $(PIN) $(STAGE_TIMES) yosys -q -l
-OPENROAD = $(PIN) $(STAGE_TIMES) openroad -no_init -no_splash -exit -threads $(THREADS) -log
+# openroad_at names its thread count, for a stage pinned to the count of its run of record
+openroad_at = $(PIN) $(STAGE_TIMES) env THREADS=$(1) openroad -no_init -no_splash -exit -threads $(1) -log
+OPENROAD = $(call openroad_at,$(THREADS))
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE

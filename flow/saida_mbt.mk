@@ -349,19 +349,23 @@ saida_mbt_ECO2_HOLD_DELAY_CELL := HB1xp67_ASAP7_75t_L
 # sign-off read 34.6 ps.
 saida_mbt_ECO2_CLOCK_SPLIT_DISTANCE := 45
 saida_mbt_ECO2_CLOCK_SPLIT_SPAN := 30
+# The detailed router repeats its result only at one thread count, and the
+# hold pin list fits the database of top-21b's round, which ran at 8: the
+# round runs at 8 threads whatever THREADS make is given.
+saida_mbt_ECO2_THREADS := 8
 $(saida_mbt_OUT)/eco2/inputs.sha: FORCE
 	$(call stamp,flow/scripts/eco.tcl flow/scripts/slice_scope.tcl flow/scripts/fill.tcl $(TOP_FLOW)/layer_rc.tcl flow/scripts/open.tcl flow/scripts/checks.tcl \
 	  flow/scripts/corners.tcl flow/scripts/reports.tcl flow/scripts/hold.tcl $(saida_mbt_SDC) $(SLICE_LEF) \
 	  $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(saida_mbt_ECO2_HOLD_PINS_FILE),$(saida_mbt_ECO_ENV) $(saida_mbt_ECO2_REPAIR) \
 	  $(saida_mbt_ECO2_SETUP_ARGS) $(saida_mbt_ECO2_HOLD_DELAY_CELL) $(saida_mbt_ECO2_CLOCK_SPLIT_DISTANCE) \
-	  $(saida_mbt_ECO2_CLOCK_SPLIT_SPAN))
+	  $(saida_mbt_ECO2_CLOCK_SPLIT_SPAN) threads $(saida_mbt_ECO2_THREADS))
 
 $(saida_mbt_OUT)/eco2/saida_mbt.odb: $(saida_mbt_OUT)/eco2/inputs.sha $(saida_mbt_OUT)/eco/saida_mbt.odb
 	env $(saida_mbt_ECO_ENV) CORNERS='slow fast' ECO_FROM=eco ECO_TO=eco2 ECO_REPAIR='$(saida_mbt_ECO2_REPAIR)' \
 	  ECO_SETUP_ARGS='$(saida_mbt_ECO2_SETUP_ARGS)' ECO_HOLD_PINS_FILE=$(saida_mbt_ECO2_HOLD_PINS_FILE) \
 	  ECO_HOLD_DELAY_CELL=$(saida_mbt_ECO2_HOLD_DELAY_CELL) ECO_CLOCK_SPLIT_DISTANCE=$(saida_mbt_ECO2_CLOCK_SPLIT_DISTANCE) \
 	  ECO_CLOCK_SPLIT_SPAN=$(saida_mbt_ECO2_CLOCK_SPLIT_SPAN) \
-	  $(OPENROAD) $(saida_mbt_OUT)/logs/eco2.log flow/scripts/eco.tcl
+	  $(call openroad_at,$(saida_mbt_ECO2_THREADS)) $(saida_mbt_OUT)/logs/eco2.log flow/scripts/eco.tcl
 
 $(saida_mbt_OUT)/eco2/saida_mbt.def $(saida_mbt_OUT)/eco2/saida_mbt.spef $(saida_mbt_OUT)/eco2/saida_mbt.v: \
   $(saida_mbt_OUT)/eco2/saida_mbt.odb
