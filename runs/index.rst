@@ -664,6 +664,8 @@ Records:
   cores: 18 steps passed, 942 s
 * ``reports/ci_e59f78c.txt``: the same from commit ``e59f78c`` on fifteen
   cores: 18 steps passed, 461 s
+* ``reports/ci_7b15918.txt``: the same from commit ``7b15918`` on fifteen
+  cores: 18 steps passed, 403 s
 * ``reports/make_signoff_8c84427.txt``: ``make signoff`` from a clean
   checkout of commit ``8c84427`` with an empty build folder (slice-15,
   top-16), 4 hours 1 minute: step and tool times, both sign-off verdicts,
