@@ -546,7 +546,7 @@ and macros over the core).
      -
    * - top-21b
      - ``1da8e2e``, ``make top-eco2`` on top-21's ECO database: 5 leaf clock buffer copies for 9 far registers, 253 hold delay cells before 252 pins from flat timing of top-21
-     - second ECO round, GDS, whole sign-off: SIGNOFF PASS, 30 checks; flat timing passes
+     - second ECO round, GDS, whole sign-off: SIGNOFF PASS, 30 checks; flat timing passes; rebuilt byte for byte by ``make signoff`` of ``999e917``
      - +21.0 (sign-off)
      - 0
      - +2.8 (sign-off)
@@ -658,6 +658,11 @@ Records:
   targets check on it with slice-20; ``reports/top-21b_signoff_6e4f660.txt``:
   its second sign-off run, with the configuration of ``6e4f660``;
   ``reports/top-21b_handoff.txt``: ``make handoff`` on top-21b and slice-20
+* ``reports/make_signoff_999e917.txt``: ``make signoff`` of commit
+  ``999e917`` on the build folder of slice-20, top-21 and top-21b, 3 hours
+  18 minutes: both ECOs and the second round ran again and gave the same
+  databases byte for byte; SIGNOFF PASS at both levels, record included;
+  10 steps passed, the targets check failed on slice utilization
 * ``reports/ci_1da8e2e.txt``: ``.ci/run`` from a clean worktree of commit
   ``1da8e2e`` with an empty HOME on seven cores: 18 steps passed, 11 minutes
 * ``reports/ci_6e4f660.txt``: the same from commit ``6e4f660`` on five

@@ -66,8 +66,10 @@ included (setup +21.0 ps at SS, hold +2.8 ps at FF;
 `runs/reports/top-21b_signoff_6e4f660.txt`). Flat timing of the two passes in both
 modes at every corner (worst hold +2.4 ps at FF). Top-21b is top-21, from
 `make signoff` of commit `6b80f28`, after a second ECO round (`make
-top-eco2` at `1da8e2e`); no single `make signoff` of the final commit was
-run. The rest of this section and the table above are release 1.0's,
+top-eco2` at `1da8e2e`). `make signoff` of commit `999e917`, on that build
+folder, ran both levels' ECOs and the second round again, got the same
+databases byte for byte, and passed every step but the targets check
+(`runs/reports/make_signoff_999e917.txt`). The rest of this section and the table above are release 1.0's,
 whose RTL the top no longer has.
 
 Release 1.0: one `make signoff` from a clean checkout of commit `8c84427` with an empty
@@ -207,12 +209,17 @@ round, `make top-eco2` at commit `1da8e2e` (top-21b, `runs/top_backend.rst`).
   the RTL being unchanged since.
 * `make handoff` built and checked every view of top-21b and slice-20
   (`runs/reports/top-21b_handoff.txt`).
-* What was not run: a `make signoff` of the final commit. The top's second
-  round is now its signed-off stage (`TOP_STAGE` and the sign-off
-  configuration's `stage` are `eco2`). `flow/scripts/eco.tcl` changed after
-  the ECO rounds of `6b80f28`'s run (the new steps act only when the
-  second round's settings are given), so such a run would rerun both
-  levels' ECOs.
+* `make signoff` of commit `999e917`, on the build folder of slice-20,
+  top-21 and top-21b, took 3 hours 18 minutes
+  (`runs/reports/make_signoff_999e917.txt`). Since `flow/scripts/eco.tcl`
+  had changed, it ran the slice's ECO, the top's first ECO and the second
+  round again; each database and the slice's views came out byte for byte
+  as before (the second round at the 8 threads that
+  `saida_mbt_ECO2_THREADS` pins). Both levels gave SIGNOFF PASS with
+  record passing; the reset checks, the scan shift and flat timing passed;
+  the targets check failed on the slice's utilization alone. What was not
+  run: a `make signoff` of the final commit from an empty build folder; the
+  stages before the ECOs were kept by their content stamps.
 * Weaknesses of this result: the hold margin at FF is +2.8 ps at sign-off
   and +2.4 ps flat; the top's sign-off and flat timing take the port clock
   from different registers, so a port hold miss can show in flat timing
