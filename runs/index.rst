@@ -671,6 +671,8 @@ Records:
   cores: 18 steps passed, 461 s
 * ``reports/ci_7b15918.txt``: the same from commit ``7b15918`` on fifteen
   cores: 18 steps passed, 403 s
+* ``reports/ci_8ec19ca.txt``: the same from commit ``8ec19ca`` on fifteen
+  cores: 18 steps passed, 351 s
 * ``reports/make_signoff_8c84427.txt``: ``make signoff`` from a clean
   checkout of commit ``8c84427`` with an empty build folder (slice-15,
   top-16), 4 hours 1 minute: step and tool times, both sign-off verdicts,

@@ -363,8 +363,9 @@ commit `1da8e2e`, with an empty HOME on seven cores beside the top's second
 ECO round, all 18 steps passed in 10 min 37 s (`runs/reports/ci_1da8e2e.txt`),
 from commit `6e4f660` on five cores beside a sign-off run in 942 s
 (`runs/reports/ci_6e4f660.txt`), from commit `e59f78c` on fifteen cores
-in 461 s (`runs/reports/ci_e59f78c.txt`), and from commit `7b15918` on
-fifteen cores in 403 s (`runs/reports/ci_7b15918.txt`).
+in 461 s (`runs/reports/ci_e59f78c.txt`), from commit `7b15918` on
+fifteen cores in 403 s (`runs/reports/ci_7b15918.txt`), and from commit
+`8ec19ca` on fifteen cores in 351 s (`runs/reports/ci_8ec19ca.txt`).
 
 ## Sign-off
 
